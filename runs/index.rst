@@ -69,3 +69,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - 0 (first pass 7,875)
      - 0
      - 361,799
+   * - :doc:`2026-12-25-flat-timing`
+     - flat
+     - flat timing of the routed levels
+     - +1.914
+     - 0
+     - +0.076
+     - n/a
+     - n/a
+     - n/a
