@@ -170,4 +170,4 @@ Check of the check
 Not covered
 -----------
 
-The flat run uses the flow's extracted SPEFs, not the sign-off's fresh extraction, and the two differ by 80 to 95 ps of top clock latency at the slow corner. The reference register is chosen by the sign-off helper's procedure for the router's timer, which picks a different top register than the sign-off did (``u_ingress.forward_data[30]`` against ``u_status.null_count[0][6]`` for ``core_clk`` at slow), though both arrive within 10 ps of each other. Flat figures are compared with each level's worst figure over all modes and corners, not corner by corner, and a lower figure is noted, not failed. Slew, capacitance, fanout and pulse-width checks were not run flat, and neither was crosstalk. The clock report covers the functional mode only.
+The flat run uses the flow's extracted SPEFs, not the sign-off's fresh extraction, and the two differ by 80 to 95 ps of top clock latency at the slow corner. The reference register is chosen by the sign-off's ``sdc.tcl`` in its branch for the router's timer, which picks a different top register than the sign-off did (``u_ingress.forward_data[30]`` against ``u_status.null_count[0][6]`` for ``core_clk`` at slow), though both arrive within 10 ps of each other. Flat figures are compared with each level's worst figure over all modes and corners, not corner by corner, and a lower figure is noted, not failed. Slew, capacitance, fanout and pulse-width checks were not run flat, and neither was crosstalk. The clock report covers the functional mode only.
