@@ -1,11 +1,23 @@
-# Own layout checks
+# Own layout checks: the partition's supply points from the top, TopMetal2 spacing
 
-.PHONY: check-tm2 check-tm2-selftest
+.PHONY: supply-points check-tm2 check-tm2-selftest
 
 CHECKS_DIR := $(BUILD)/checks
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_FINAL := $(BUILD)/eqam_top/layout/6_final
 PART_FINAL := $(BUILD)/eqam_part/layout/6_final
+
+# supply points
+# The partition's ir check is fed where the top's TopMetal2 straps cross its TopMetal1 pins, so the
+# fragment follows the top's layout and must be made again after the top is routed again.
+# SUPPLY_COPY is the copy whose points gave the largest drop of the four.
+SUPPLY_COPY ?= u_part3
+SUPPLY_FRAGMENT := signoff/eqam_part.supply.toml
+
+supply-points:
+	$(PYTHON) scripts/supply_points.py --top $(TOP_FINAL).def --part $(PART_FINAL).def \
+	    --instance $(SUPPLY_COPY) --out $(SUPPLY_FRAGMENT)
+	signoff validate signoff/eqam_part.toml
 
 # TopMetal2 spacing
 check-tm2:
