@@ -1,4 +1,4 @@
-include = "signoff/eqam_part.limits.toml"
+include = ["signoff/eqam_part.limits.toml", "signoff/eqam_part.supply.toml"]
 design = "designs/eqam_part.json"
 
 [files]
