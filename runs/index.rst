@@ -78,3 +78,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - n/a
      - n/a
      - n/a
+   * - :doc:`2026-12-25-supply-and-tm2`
+     - part / top
+     - ir at the top's supply points, TopMetal2 spacing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (TM2.bR)
+     - n/a
