@@ -83,7 +83,7 @@ Top ports
      - in
      - 1 each
      - static
-     - 0 in functional use
+     - 0 in functional use. With ``test_mode`` = 1 and ``scan_en`` = 0 the bank works as in functional use, except that both resets act on the flops at once, without their synchronizers
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20

@@ -286,6 +286,8 @@ Fill pass
 
 When a channel is enabled, its bank is written with zeros in all 1,024 words and its 128 context words are cleared, using cycles that no other channel's turn uses. Then the lead timeline starts. The interleaver's contents and pointers are therefore defined, and the model starts from zeros too.
 
+The bank fill takes one word per turn, so it lasts 1,024 turns and outlasts the context clear. Every partition counts its turns from the release of the core reset, so all channels started after one core reset put their label 0 on the same phase of the three-cycle turn. The testbench checks this phase on every channel.
+
 Encoder turn
 ------------
 
