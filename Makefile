@@ -38,7 +38,7 @@ LAYOUT_PROVIDES :=
 
 # Other parts of the build add their results and sign-off scripts to these.
 ALL_RESULTS :=
-SIGNOFF_SCRIPTS := check-withdrawn
+SIGNOFF_SCRIPTS := check-withdrawn check-floorplan-part check-floorplan-top scan-shift-part scan-shift-top xcheck
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))

@@ -23,7 +23,7 @@ run_step() {
 
 function_lane() {
     run_step model make model-test
-    run_step signoff_top_function signoff run signoff/eqam_top.toml --only lock,design,bench,mutants
+    run_step signoff_top_function signoff run signoff/eqam_top.toml --only lock,design,bench,coverage,mutants
     run_step signoff_part_function signoff run signoff/eqam_part.toml --only lock,design,bench
 }
 
@@ -38,6 +38,7 @@ layout_lane() {
     run_step synth_top make synth-top
     run_step early_top make early-top
     run_step withdrawn make check-withdrawn
+    run_step tm2_selftest make check-tm2-selftest
 }
 
 function_lane &
