@@ -1,0 +1,31 @@
+name,figure,value
+eqam_part,bench_latency_constant_symbols,9.214
+eqam_part,bench_rs_cycles_per_symbol,3.0004
+eqam_part,cell_area_um2,315245
+eqam_part,core_area_um2,1.46996e+06
+eqam_part,die_area_um2,1.46996e+06
+eqam_part,excepted_endpoints,4314
+eqam_part,exceptions,6
+eqam_part,hold_slack_ns,0.091251
+eqam_part,max_delays_ns,3.8092
+eqam_part,period_ns,9.523
+eqam_part,power_mw,11.3381
+eqam_part,setup_slack_ns,1.00532
+eqam_part,synth_cells,13515
+eqam_part,timed_endpoints,17755
+eqam_part,wire_length_um,944028
+eqam_top,bench_latency_constant_symbols,9.214
+eqam_top,bench_rs_cycles_per_symbol,3.0004
+eqam_top,cell_area_um2,361799
+eqam_top,core_area_um2,7.44556e+06
+eqam_top,die_area_um2,7.44556e+06
+eqam_top,excepted_endpoints,10833
+eqam_top,exceptions,11
+eqam_top,hold_slack_ns,0.094156
+eqam_top,max_delays_ns,29.523
+eqam_top,period_ns,9.523
+eqam_top,power_mw,76.8583
+eqam_top,setup_slack_ns,2.05777
+eqam_top,synth_cells,12611
+eqam_top,timed_endpoints,20890
+eqam_top,wire_length_um,1.30266e+06
