@@ -3,6 +3,8 @@ Runs
 
 One row for each run that decided something. Slack is the worst over the corners and modes that the run timed, setup then hold, in ns. Overflow is global-route overflow in tracks and DRC is the router's violation count after detailed routing. Area is standard-cell area.
 
+``signoff.csv`` holds the main figures of the last whole sign-off of each level. The sign-off command writes it when run with ``--record``, and its record check compares later runs with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -87,3 +89,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - n/a
      - 0 (TM2.bR)
      - n/a
+   * - :doc:`2026-12-26-signoff`
+     - part / top
+     - whole sign-off, SIGNOFF PASS at both levels
+     - +1.005 / +2.058
+     - 0 / 0
+     - +0.091 / +0.094
+     - 0 / 0
+     - 0 / 0
+     - 315,245 / 361,799
