@@ -67,7 +67,7 @@
       "+test=reset_fabric",
       "+test=reset_crossing",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=reset_random +seed=2 +sram_stuck=63"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,7 +8,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_RTL = rtl/eqam_pkg.sv $(filter-out rtl/eqam_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS = tests/units/top/sg13g2_slgcp_1.sv \
     $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+    tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv \
     $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 BENCH_TB = tb/tb_pkg.sv tb/tb_ahb_master.sv tb/tb_stream_mux.sv tb/tb_symbol_check.sv tb/eqam_tb.sv
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
@@ -26,7 +26,7 @@ BENCH_RUNS := \
     +test=reset_fabric \
     +test=reset_crossing \
     +test=reset_random+seed=1 \
-    +test=reset_random+seed=2
+    +test=reset_random+seed=2+sram_stuck=63
 BENCH_PERIOD_NS ?= 9.523
 BENCH_4STATE_RUN ?= +test=registers
 
