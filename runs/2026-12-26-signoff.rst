@@ -48,10 +48,15 @@ The bench now checks that every channel started after one core reset puts its la
      - 100%, 99.6%
    * - mutants caught, all / control
      - 28 of 30, 17 of 20
-     - 28 of 30, 18 of 20
+     - 30 of 30, 18 of 20 (28 of 30 before the SRAM model)
    * - gate-level items
      - 24 of 24
      - 24 of 24
+
+BIST against a failing SRAM
+---------------------------
+
+Two BIST mutants of the top were still alive after that (15, which clears partition 1's fail flags, and 20, which holds the broadcast valid low), because with working SRAM models a BIST that does nothing also reports no fail. The bank SRAM now has a simulation model of our own in ``tb/models/``, which behaves as the kit's and can hold one data bit of every word at 1. The bank word leaves bit 63 unused, so the second random-reset run holds that bit at 1, runs its traffic as before and ends with a BIST that must report every bank of every partition and no context SRAM (``BIST_RESULT`` 0x80039ce7). Both mutants are now caught, and the top's draw is caught 30 of 30 (control 18 of 20). Both levels were then signed off whole again with ``--record`` on commit 93ee24b, with the same verdicts and figures as below apart from the mutants.
 
 From the top's report::
 

@@ -8,7 +8,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Measured at 105 MHz on the three-channel build. Sign-off figures come from the whole runs of both levels with `--record` on commit 6c3f6c9 ([runs/2026-12-26-signoff.rst](runs/2026-12-26-signoff.rst), main figures in `runs/signoff.csv`). Flat timing, supply points and TopMetal2 figures come from the runs named in the last column, on the same layout.
+Measured at 105 MHz on the three-channel build. Sign-off figures come from the whole runs of both levels with `--record` on commit 93ee24b ([runs/2026-12-26-signoff.rst](runs/2026-12-26-signoff.rst), main figures in `runs/signoff.csv`). Flat timing, supply points and TopMetal2 figures come from the runs named in the last column, on the same layout.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -24,14 +24,14 @@ Measured at 105 MHz on the three-channel build. Sign-off figures come from the w
 | RS throughput | at most 4 cycles per RS symbol | 3.0004 | throughput run |
 | latency constant C | at most 16 symbol periods | 160 core cycles, 9.21 symbol periods at 6.047 Msymbol/s | every run |
 | coverage, all runs together | 90% of lines and branches | partition 100% / 99.3%, top 100% / 99.6% | sign-off coverage |
-| mutants caught, all / control | 85% / 70% | partition 28 of 30 / 17 of 20, top 28 of 30 / 18 of 20 | sign-off mutants |
+| mutants caught, all / control | 85% / 70% | partition 28 of 30 / 17 of 20, top 30 of 30 / 18 of 20 | sign-off mutants |
 | placed cells (plan) | about 79,000 | 4 x 16,785 + 16,737 = 83,877 | sign-off placement |
 | withdrawn 2048x64 SRAM in the build | none | none | `make check-withdrawn` |
 
 
 ## Status
 
-Both levels are **signed off**: the whole `signoff run` of `eqam_part` and then of `eqam_top` ended in SIGNOFF PASS on commit 6c3f6c9, with every check passed or not applicable (frozen, rebuilt and faults have nothing listed, and record had nothing to compare in the recording run). No item stands in `signoff/pending` or `tb/pending`.
+Both levels are **signed off**: the whole `signoff run` of `eqam_part` and then of `eqam_top` ended in SIGNOFF PASS on commit 93ee24b (and before the last bench change on 6c3f6c9), with every check passed or not applicable (frozen, rebuilt and faults have nothing listed, and record had nothing to compare in the recording run). No item stands in `signoff/pending` or `tb/pending`.
 
 ### RTL freeze
 
@@ -39,13 +39,13 @@ The RTL is frozen at commit 3540dd5, the last change to `rtl/`. At freeze the pa
 
 ### Closed
 
-- The specification, the reference model with its tests, the RTL of both levels and the self-checking testbench (twelve runs, about 18 s in the sign-off command).
+- The specification, the reference model with its tests, the RTL of both levels and the self-checking testbench (twelve runs, about 18 s in the sign-off command). The bank SRAM's simulation model in `tb/models/` can hold one data bit at 1, so that one run tests BIST against a failing SRAM.
 - Both levels placed, routed and streamed to GDS, with the partition's views for the top, and the whole sign-off of each level.
 - The project's own checks, all passing on this build: scan shift through every chain at both levels, the four-state reset check, the floorplan and scan check of both levels, the withdrawn-macro check, the TopMetal2 spacing check, flat timing across the hierarchy in both modes at three corners, and the clock report of insertion delay and skew at each level and across the boundary. Each of the flat, TopMetal2, scan and floorplan checks has been seen to fail on a bad input (`make flat-timing-selftest`, `make check-tm2-selftest`, the scan and floorplan tests).
 
 ### Open and known weak
 
-- Mutant survivors without a test: top 15 and 20 (BIST paths that show only with a failing SRAM, which the bench cannot make), top 90 and 109 and partition 12, 16, 91, 108 and 110. The bench's README gives the reason for each; both levels meet the mutant bars with them.
+- Mutant survivors without a test: top 90 and 109 and partition 12, 16, 91, 108 and 110. None changes what a port shows (109 is equivalent, and 91, 108 and 110 are registers that every channel start clears before they are read). The bench's README gives the reason for each. Both levels meet the mutant bars.
 - The constraints set no maximum transition on clock paths, so the clock-pin slew check of the plan does not apply. The sign-off command's clock slew figure is 51 ps at the partition and 50 ps at the top.
 - SRAM-input hold at the fast corner is 0.091 ns, a little under the 0.1 ns that the kit's SRAMs are usually given. Flat, the top-to-partition hold is 0.076 ns, and the partition's Liberty view overstates that margin by about 8 ps.
 - The partition's drop was solved with ideal supplies at the top's via points, so the two levels' drops add (about 0.11% together) and were never solved together. Dynamic drop and current density were not examined.
