@@ -68,4 +68,10 @@ From the top's report::
 
 The project's own checks were run on the same build afterwards with ``make``: withdrawn macro, floorplan of both levels, TopMetal2 spacing, flat timing, clock report, four-state reset and scan shift of both levels. All passed.
 
-Not judged here: the partition's power in the top's run is that of its own run, the top is timed through the partition's Liberty views (the flat run in :doc:`2026-12-25-flat-timing` covers the paths across the boundary), and the stricter antenna deck of the kit was not run on either GDS.
+Not judged here: the partition's power in the top's run is that of its own run, the top is timed through the partition's Liberty views (the flat run in :doc:`2026-12-25-flat-timing` covers the paths across the boundary), and the sign-off's drc leaves antennas to its own antenna check.
+
+The kit's own antenna deck was then run by hand on both GDS (the kit's KLayout runner with antenna rules only, split into 4 parts). It passed on both, in 317 s for the partition and 797 s for the top::
+
+    KLayout DRC Check Passed: No DRC violations detected in the layout.
+
+That run is not part of ``make signoff``, and no bad input has been put through it.

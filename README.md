@@ -49,7 +49,7 @@ The RTL is frozen at commit 3540dd5, the last change to `rtl/`. At freeze the pa
 - The constraints set no maximum transition on clock paths, so the clock-pin slew check of the plan does not apply. The sign-off command's clock slew figure is 51 ps at the partition and 50 ps at the top.
 - SRAM-input hold at the fast corner is 0.091 ns, a little under the 0.1 ns that the kit's SRAMs are usually given. Flat, the top-to-partition hold is 0.076 ns, and the partition's Liberty view overstates that margin by about 8 ps.
 - The partition's drop was solved with ideal supplies at the top's via points, so the two levels' drops add (about 0.11% together) and were never solved together. Dynamic drop and current density were not examined.
-- The stricter antenna deck of the kit was not run on either GDS.
+- The kit's own antenna deck (KLayout, antenna rules only, 4 parts) was run once by hand on both GDS of this layout and found no marker (5 and 13 minutes). It is not part of `make signoff`, and it has not been seen to fail on a bad input.
 - The supply-point fragment `signoff/eqam_part.supply.toml` follows the top's layout and must be regenerated (`make supply-points`) after a new top route.
 
 Detail of what was run, and of what was not, is in [runs/](runs/index.rst).
