@@ -300,7 +300,7 @@ Output stage
 
 Each channel has a FIFO of labels. The trellis coder codes a group when the channel's bit buffer holds all of its bits and the FIFO has room for five labels. At each strobe of the output timeline the next label is sent on ``sym_data`` with ``sym_stb`` high for one cycle. An output timeline strobe that finds the FIFO empty is an underrun, which must never happen in a correctly configured channel. The RTL flags it with an assertion and the testbench checks every label.
 
-When several channels are ready in the same cycle, the order in which the trellis coder takes them is free. A channel that has been taken is not ready again before the encoder has given it the bits of its next group, at least four turns (12 cycles), and the coder takes a group in two cycles of every three. With any order a ready channel therefore waits only for the other channels of its partition, at most five cycles with four channels, which the 34 cycles of margin in the lead cover. The RTL takes ready channels in round robin from the one after the channel taken last, but nothing outside the partition depends on that order, and the testbench does not check it.
+When several channels are ready in the same cycle, the order in which the trellis coder takes them is free. The coder takes a group in two cycles of every three, and a channel's groups need new bits from the encoder, which serves one RS symbol per three-cycle turn, so no channel stays ready and with any order a ready channel waits only for a few groups of the other channels of its partition. That is a few cycles against the 34 cycles of margin in the lead. The RTL takes ready channels in round robin from the one after the channel taken last, but nothing outside the partition depends on that order, and the testbench does not check it.
 
 Configuration, registers and crossings
 --------------------------------------
