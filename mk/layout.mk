@@ -191,3 +191,31 @@ $(TOP_LAYOUT)/equiv/final.sha256: $(TOP_LAYOUT)/6_final.def FORCE
 $(TOP_LAYOUT)/equiv/final.pass: $(TOP_LAYOUT)/equiv/final.sha256
 	$(call PROVE,eqam_top,$(TOP_LAYOUT)/6_final.v,$(TOP_LAYOUT)/equiv/final,$(BUILD)/eqam_top/synth/stages,--scan-inserted)
 	@touch $@
+
+# Fixed outlines: each floorplan must stop on a netlist that has outgrown its outline. The grown
+# netlists carry unconnected flops, about 45,000 um2 more than the partition's margin and 450,000
+# more than the top's.
+.PHONY: check-outline-selftest check-outline-selftest-part check-outline-selftest-top
+OUTLINE_TEST := $(BUILD)/checks/outline
+
+# $(call outline_selftest,LEVEL,NETLIST,COUNT,ENVIRONMENT,SCRIPT)
+define outline_selftest
+	@mkdir -p $(OUTLINE_TEST)/$(1)
+	$(PYTHON) tests/outline/grow_netlist.py $(2) --module $(1) --count $(3) --out $(OUTLINE_TEST)/$(1)/grown.v
+	@$(4) LAYOUT_DIR=$(OUTLINE_TEST)/$(1) NETLIST=$(OUTLINE_TEST)/$(1)/grown.v $(PNR) $(5) > $(OUTLINE_TEST)/$(1)/floorplan.log 2>&1; \
+	  status=$$?; grep '^floorplan:' $(OUTLINE_TEST)/$(1)/floorplan.log; \
+	  if [ $$status -eq 0 ]; then echo "check-outline-selftest: the $(1) floorplan took the grown netlist" >&2; exit 1; fi; \
+	  grep -q 'cells do not fit the fixed outline' $(OUTLINE_TEST)/$(1)/floorplan.log \
+	    || { tail -n 20 $(OUTLINE_TEST)/$(1)/floorplan.log; echo "check-outline-selftest: the $(1) floorplan stopped for another reason" >&2; exit 1; }
+	@echo "check-outline-selftest: $(1) stops on the grown netlist"
+endef
+
+check-outline-selftest-part: $(PART_NETLIST) $(LAYOUT_TECH)
+	$(call outline_selftest,eqam_part,$(PART_NETLIST),1000,$(PART_ENV),flow/eqam_part/floorplan.tcl)
+
+check-outline-selftest-top: $(TOP_NETLIST) $(LAYOUT_TECH) $(PART_VIEWS)
+	$(call outline_selftest,eqam_top,$(TOP_NETLIST),10000,$(TOP_ENV),flow/eqam_top/floorplan.tcl)
+
+check-outline-selftest: check-outline-selftest-part check-outline-selftest-top
+
+SIGNOFF_SCRIPTS += check-outline-selftest

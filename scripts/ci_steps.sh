@@ -29,6 +29,7 @@ function_lane() {
 
 layout_lane() {
     run_step synth_part make synth-part
+    run_step outline_selftest make check-outline-selftest-part
     run_step place_part make ci-place-part
     run_step equiv_part make equiv-part-placed
     run_step early_part make early-part

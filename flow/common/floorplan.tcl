@@ -12,6 +12,26 @@ proc master_size {name} {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
+# Stops a stage whose fixed outline is off the site and row grid, or smaller than what the
+# netlist needs.
+proc check_outline_fit {width height site_width row_height needed least_width what} {
+  foreach {size step name} [list $width $site_width width $height $row_height height] {
+    set steps [expr {$size / $step}]
+    if {abs($steps - round($steps)) > 1e-6} {
+      error "floorplan: outline $name $size um is not a whole number of $step um steps"
+    }
+  }
+  if {$width < $least_width} {
+    error [format "floorplan: the macros need a core %.2f um wide, the fixed outline is %.2f um" $least_width $width]
+  }
+  set area [expr {$width * $height}]
+  if {$needed > $area} {
+    error [format "floorplan: cells do not fit the fixed outline: %s need %.0f um2, the outline %.2f x %.2f um gives %.0f um2" \
+      $what $needed $width $height $area]
+  }
+  puts [format "floorplan: %s need %.0f um2 of the fixed outline's %.0f um2 (%.1f%%)" $what $needed $area [expr {100.0 * $needed / $area}]]
+}
+
 # Instances of one master whose names match a glob, sorted by name so that index 0 comes first.
 proc find_instances {master pattern count} {
   set found {}

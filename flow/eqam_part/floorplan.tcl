@@ -23,12 +23,14 @@ set back_gap 30.0
 
 # Banks 0 and 1 take the north corners and bank 2 the south-west one. The context SRAM follows
 # bank 2 in the south row, then bank 3 in the south-east corner when there is a fourth channel.
-# The outline is twice as wide as tall and gives the scan netlist 52% of the rows that the SRAMs
-# and their keep-outs leave, unless a row of SRAMs needs more width.
+# The outline is fixed at the figure that the specification derives at RTL freeze, so that chip
+# integration can build around the partition's LEF. A netlist whose cells no longer fit it at the
+# starting utilization stops here.
 set site_width 0.48
 set row_height 3.78
+set core_width 1713.12
+set core_height 858.06
 set target_utilization 0.52
-set aspect 2.0
 set cell_area [cell_area_with_scan]
 set corner_bank [expr {($bank_width + $halo) * ($bank_height + $halo)}]
 set blocked [expr {$channels * $corner_bank + ($back_gap + $context_width + $halo) * ($context_height + $halo)}]
@@ -38,12 +40,11 @@ if {$channels == 4} {
   set south_row [expr {$south_row + $halo + $bank_width}]
 }
 set least_width [expr {max(2 * $bank_width + 2 * $halo, $south_row)}]
-set core_width [expr {max(sqrt($aspect * $needed), $least_width)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($needed / $core_width / $row_height) * $row_height}]
 set channel_height [expr {$core_height - 2 * $bank_height}]
 puts [format "floorplan: %d channels, %.0f um2 of cells with scan flops, core %.2f x %.2f um, channel %.2f um" \
   $channels $cell_area $core_width $core_height $channel_height]
+check_outline_fit $core_width $core_height $site_width $row_height $needed $least_width \
+  [format "%.0f um2 of cells at %.0f%% with %.0f um2 of SRAMs and keep-outs" $cell_area [expr {100 * $target_utilization}] $blocked]
 
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] -core_area [list 0 0 $core_width $core_height] -site CoreSite
 

@@ -18,12 +18,19 @@ set east_strip 100.0
 set channel 30.0
 set halo 10.0
 
+# The outline is fixed at the figure that the specification derives at RTL freeze from the strips,
+# the channels and the partition's outline, so that it never follows a new partition view.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil(($west_strip + $part_width + $east_strip) / $site_width) * $site_width}]
-set core_height [expr {ceil((4 * $part_height + 3 * $channel) / $row_height) * $row_height}]
+set core_width 2113.44
+set core_height 3522.96
+set target_utilization 0.52
 puts [format "floorplan: partition %.2f x %.2f um, core %.2f x %.2f um, aspect %.2f" \
   $part_width $part_height $core_width $core_height [expr {$core_height / $core_width}]]
+set column_height [expr {4 * $part_height + 3 * $channel}]
+if {$column_height > $core_height} {
+  error [format "floorplan: the column of partitions is %.2f um tall, the fixed outline %.2f um" $column_height $core_height]
+}
 
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] -core_area [list 0 0 $core_width $core_height] -site CoreSite
 
@@ -87,6 +94,21 @@ foreach partition $partitions {
   incr index
 }
 
+# The strips' rows must hold the cells at the partition's starting utilization. Rows that cross
+# the column in the channels count only outside it.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set width [expr {[$box dx] - max(0, min([$box xMax], $column_x1) - max([$box xMin], $column_x0))}]
+  set row_area [expr {$row_area + [microns $width] * [microns [$box dy]]}]
+}
+set cell_area [cell_area_with_scan]
+set blocked [expr {$core_width * $core_height - $row_area}]
+check_outline_fit $core_width $core_height $site_width $row_height \
+  [expr {$cell_area / $target_utilization + $blocked}] [expr {$west_strip + $part_width + $east_strip}] \
+  [format "%.0f um2 of cells at %.0f%% with %.0f um2 of partitions, channels and keep-outs" \
+    $cell_area [expr {100 * $target_utilization}] $blocked]
+
 # Scan flops go in before the grid, which the swap cannot follow.
 scan_swap_flops
 
@@ -95,6 +117,7 @@ source $script_dir/pdn.tcl
 check_macros
 check_supplies -floorplanning
 write_settings $layout_dir/1_floorplan.settings [dict create \
+  target_utilization $target_utilization \
   west_strip_um $west_strip \
   east_strip_um $east_strip \
   channel_um $channel \
