@@ -61,7 +61,10 @@ check-withdrawn:
 ci:
 	scripts/ci_steps.sh
 
+# The partition's drop is solved at the supply points of the top just built, so a stale fragment
+# stops the run before the partition is signed off.
 signoff: all
+	$(MAKE) check-supply-points
 	signoff run signoff/eqam_part.toml
 	signoff run signoff/eqam_top.toml
 	$(MAKE) $(SIGNOFF_SCRIPTS)
@@ -80,5 +83,7 @@ help:
 	@echo "make eco-part           ECO pass on the routed partition, to 6_final (eco-top for the top)"
 	@echo "make equiv-part-final   prove the partition's final netlist equal to the RTL (equiv-top-final)"
 	@echo "make check-withdrawn    fail if the build names the withdrawn SRAM"
+	@echo "make supply-points      write the partition's supply points from the routed top (check-supply-points compares)"
+	@echo "make check-outline-selftest  each floorplan must stop on a netlist grown past its fixed outline"
 	@echo "make ci                 the landing checks"
 	@echo "make signoff            rebuild everything and run sign-off on both levels"

@@ -1,6 +1,6 @@
 # Own layout checks: the partition's supply points from the top, TopMetal2 spacing
 
-.PHONY: supply-points check-tm2 check-tm2-selftest
+.PHONY: supply-points check-supply-points check-supply-points-selftest check-tm2 check-tm2-selftest
 
 CHECKS_DIR := $(BUILD)/checks
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -19,6 +19,36 @@ supply-points:
 	    --instance $(SUPPLY_COPY) --out $(SUPPLY_FRAGMENT)
 	signoff validate signoff/eqam_part.toml
 
+# make signoff solves the partition's drop only at points that the top it has just built gives.
+SUPPLY_CHECK := $(CHECKS_DIR)/supply
+
+# $(call compare_supply,COMMITTED)
+define compare_supply
+	@mkdir -p $(SUPPLY_CHECK)
+	$(PYTHON) scripts/supply_points.py --top $(TOP_FINAL).def --part $(PART_FINAL).def \
+	    --instance $(SUPPLY_COPY) --out $(SUPPLY_CHECK)/eqam_part.supply.toml > $(SUPPLY_CHECK)/supply_points.log
+	@diff -u $(1) $(SUPPLY_CHECK)/eqam_part.supply.toml > $(SUPPLY_CHECK)/supply.diff \
+	    || { head -n 20 $(SUPPLY_CHECK)/supply.diff; echo "check-supply-points: $(1) differs from the points of the top just built; run make supply-points and commit it" >&2; exit 1; }
+	@echo "check-supply-points: $(1) equals the points of $(TOP_FINAL).def"
+endef
+
+check-supply-points: $(TOP_FINAL).def $(PART_FINAL).def
+	$(call compare_supply,$(SUPPLY_FRAGMENT))
+
+# The self-test moves one point of a copy of the fragment by 60 um and must see the check fail.
+check-supply-points-selftest: $(TOP_FINAL).def $(PART_FINAL).def
+	@mkdir -p $(SUPPLY_CHECK)/selftest
+	sed '0,/TopMetal1", \([0-9.]*\), 10.000/s//TopMetal1", \1, 70.000/' $(SUPPLY_FRAGMENT) > $(SUPPLY_CHECK)/selftest/stale.toml
+	@! cmp -s $(SUPPLY_FRAGMENT) $(SUPPLY_CHECK)/selftest/stale.toml || { echo "check-supply-points-selftest: the copy was not changed" >&2; exit 1; }
+	@if $(MAKE) --no-print-directory compare-supply-stale > $(SUPPLY_CHECK)/selftest/run.log 2>&1; then \
+	    cat $(SUPPLY_CHECK)/selftest/run.log; echo "check-supply-points-selftest: a stale fragment passed" >&2; exit 1; fi
+	@grep 'differs from the points' $(SUPPLY_CHECK)/selftest/run.log
+	@echo "check-supply-points-selftest: a stale fragment fails"
+
+.PHONY: compare-supply-stale
+compare-supply-stale:
+	$(call compare_supply,$(SUPPLY_CHECK)/selftest/stale.toml)
+
 # TopMetal2 spacing
 check-tm2:
 	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py --expect-shapes $(TOP_FINAL).gds
@@ -34,4 +64,4 @@ check-tm2-selftest:
 	    grep '^violation ' $(CHECKS_DIR)/tm2/selftest.log | diff tests/tm2/expected.txt - \
 	    || { echo "check-tm2-selftest: violations differ from tests/tm2/expected.txt" >&2; exit 1; }
 
-SIGNOFF_SCRIPTS += check-tm2
+SIGNOFF_SCRIPTS += check-tm2 check-supply-points-selftest
