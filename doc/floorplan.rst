@@ -1,7 +1,7 @@
 Floorplan, power and clocks
 ===========================
 
-Both outlines are derived by the floorplan scripts at run time from the measured cell area, so the figures below are those of the placement run recorded in ``runs/`` and move a little with the netlist.
+Both outlines are fixed in the floorplan scripts at the figures derived below from the netlist at RTL freeze. The floorplan stage stops when a netlist no longer fits its outline at the starting utilization (``make check-outline-selftest`` shows it on a netlist grown by unconnected flops).
 
 Partition
 ---------
@@ -32,7 +32,7 @@ The partition holds three 1024x64 banks (784.48 x 336.46 um each) and the 512x32
      - MX
      - north
 
-The outline comes from the rule that standard cells fill 52% of the core less the SRAMs and their keep-outs. The SRAMs have a 10 um keep-out, and the context SRAM keeps 30 um from bank 2 behind it. For the placed netlist:
+The outline comes from the rule that standard cells fill 52% of the core less the SRAMs and their keep-outs. The SRAMs have a 10 um keep-out, and the context SRAM keeps 30 um from bank 2 behind it. For the netlist at RTL freeze:
 
 .. list-table::
    :header-rows: 1
@@ -43,10 +43,12 @@ The outline comes from the rule that standard cells fill 52% of the core less th
      - 285,821 um2
    * - SRAMs with keep-outs: 3 x 794.48 x 346.46 + 456.64 x 201.34
      - 917,707 um2
-   * - core area: 285,821 / 0.52 + 917,707
-     - 1,469,358 um2
-   * - outline at 2 to 1, on the site and row grid
-     - 1,713.12 x 858.06 um
+   * - core area needed: 285,821 / 0.52 + 917,707
+     - 1,467,363 um2
+   * - outline at 2 to 1, on the site and row grid (fixed)
+     - 1,713.12 x 858.06 um, 1,469,960 um2
+   * - room left for a netlist change at 52%
+     - 1,350 um2 of cells
    * - channel between the rows
      - 185 um
    * - utilization at floorplan, placed
@@ -71,8 +73,10 @@ The four partitions stand in one column, ``u_part0`` at the north, with 30 um pl
 
    * - Quantity
      - Value
-   * - outline: 300 + 1,713.12 + 100 by 4 x 858.06 + 3 x 30
+   * - outline: 300 + 1,713.12 + 100 by 4 x 858.06 + 3 x 30, on the site and row grid (fixed)
      - 2,113.44 x 3,522.96 um (1.67 to 1)
+   * - cells at floorplan against the strips' rows
+     - 291,670 um2 of 1,339,289 um2 (21.8%, limit 52%)
    * - partitions
      - x = 300, ``u_part0`` at y = 2,664.18, ``u_part3`` at y = 0
    * - utilization of the strips, placed

@@ -23,7 +23,7 @@ Levels and sizing
 
 ``CHANNELS`` is a constant in the package ``eqam_pkg``. The plan allowed 4 or 3 and chose by the cell count of the first synthesis against the planned 79,000 placed cells. The whole bank synthesized to 87,800 cells with 4 channels and 68,500 with 3, and placement, scan and the clock tree add about 15%, which gives about 101,000 and 79,000 placed cells. ``CHANNELS`` is therefore 3 and the bank carries 12 channels (108 symbol outputs, 16 SRAMs). The figures are in ``runs/``. The RTL still elaborates and runs with 4. Partition ``k`` carries channels ``CHANNELS*k`` to ``CHANNELS*k+CHANNELS-1``. The partition is instantiated without a parameter override.
 
-The partition outline follows from a starting utilization of 52%. The standard cells of the placed partition take 285,821 um2 (scan flops at their scan size), and the three banks and the context SRAM with their keep-outs take 917,707 um2. The core is therefore 285,821 / 0.52 + 917,707 = 1,469,358 um2, which at a 2 to 1 aspect ratio on the row and site grid gives 1,713.12 x 858.06 um. The floorplan scripts repeat this sum from the measured cell area, and the floorplan document shows where the macros go. The top outline, 2,113.44 x 3,522.96 um, adds a 300 um west strip, a 100 um east strip and 30 um channels between the four partitions, rounded out to its row and site grid.
+The partition outline follows from a starting utilization of 52%. At RTL freeze the standard cells of the partition take 285,821 um2 at floorplan (scan flops at their scan size), and the three banks and the context SRAM with their keep-outs take 917,707 um2. The core therefore needs 285,821 / 0.52 + 917,707 = 1,467,363 um2, which at a 2 to 1 aspect ratio, rounded out to the row and site grid, gives 1,713.12 x 858.06 um (1,469,960 um2). The top outline, 2,113.44 x 3,522.96 um, adds a 300 um west strip, a 100 um east strip and 30 um channels between the four partitions, rounded out to its row and site grid. Both outlines are fixed figures in the floorplan scripts, because chip integration builds around the partition's LEF and a later netlist change must not move either of them. The floorplan stops when the cells at floorplan no longer fit: in the partition when cells / 0.52 plus the SRAMs and keep-outs exceed the outline, at the top when the cells take more than 52% of the rows in the strips.
 
 Clocks, resets and modes
 ------------------------
