@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
-.PHONY: help all tech synth sdc-check equiv layout signoff ci check-withdrawn FORCE
+.PHONY: help all tech synth sdc-check equiv layout signoff release ci check-withdrawn FORCE
 
 BUILD := build
 TECH_DIR := $(BUILD)/tech
@@ -63,11 +63,19 @@ ci:
 
 # The partition's drop is solved at the supply points of the top just built, so a stale fragment
 # stops the run before the partition is signed off.
+SIGNOFF_JOBS ?= 12
+
 signoff: all
 	$(MAKE) check-supply-points
-	signoff run signoff/eqam_part.toml
-	signoff run signoff/eqam_top.toml
+	signoff run signoff/eqam_part.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/eqam_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) $(SIGNOFF_SCRIPTS)
+
+# the release bars, on the build that make signoff has signed off
+release:
+	$(MAKE) check-supply-points
+	signoff run signoff/eqam_part.toml -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/eqam_top.toml -j $(SIGNOFF_JOBS) --release
 
 help:
 	@echo "make all                rebuild every result from the committed files"
@@ -87,3 +95,4 @@ help:
 	@echo "make check-outline-selftest  each floorplan must stop on a netlist grown past its fixed outline"
 	@echo "make ci                 the landing checks"
 	@echo "make signoff            rebuild everything and run sign-off on both levels"
+	@echo "make release            sign-off of both levels with the release bars, after make signoff"
