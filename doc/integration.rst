@@ -1,0 +1,422 @@
+Alturas-EQAM integration
+========================
+
+The encoder bank goes into the chip as one hard block, ``eqam_top``. It holds the four copies of the partition ``eqam_part`` in one column between a west and an east strip of top-level logic, and it carries its own TopMetal2 supply straps, which are also its supply pins. This page gives what the chip needs to place, feed, clock, reset and test the block. The ports, registers and their rules are in :doc:`interface`, and the floorplan of both levels is in :doc:`floorplan`.
+
+Every figure comes from the sign-off of commit 93ee24b or from a run on the same layout, and each table names the run that gave it (see `Runs cited`_). A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout.
+
+Outline and pins
+----------------
+
+The outlines, pins and layers below are read from the LEF and DEF views of the signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Signal pins
+     - Supply pins
+     - Run
+   * - ``eqam_top``
+     - 2,113.44 x 3,522.96
+     - 7,445,565
+     - 290 (182 west, 108 east)
+     - 59 VDD and 58 VSS on TopMetal2
+     - sign-off
+   * - ``eqam_part``
+     - 1,713.12 x 858.06
+     - 1,469,960
+     - 208 (181 west, 27 east)
+     - 45 VDD and 45 VSS on TopMetal1
+     - sign-off
+
+Every signal pin is a 0.72 x 0.2 um shape on Metal3 or Metal5, and the two layers take turns along the edge. Neither level has a signal pin on its north or south edge. The partitions stand unrotated at x = 300 um, ``u_part0`` at y = 2,664.18 um down to ``u_part3`` at y = 0, with 30 um between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and edge
+     - From y (um)
+     - To y (um)
+     - Pins
+   * - top, west
+     - 20.16
+     - 196.14
+     - ``hclk``, ``hresetn`` and the AHB-Lite slave
+   * - top, west
+     - 1,725.36
+     - 1,841.28
+     - ``st_ready``, ``core_clk`` (at 1,761.48, the middle of the edge), ``st_data``, ``st_sop``, ``st_chan`` and ``st_valid``
+   * - top, west
+     - 1,861.44
+     - 1,961.40
+     - ``scan_out``, ``scan_in``, ``test_mode``, ``scan_en`` and ``rst_n``
+   * - top, east
+     - 346.50
+     - 3,175.62
+     - ``sym_data`` and ``sym_stb`` in channel order from the north, each level with the partition pin that it faces
+   * - partition, west
+     - 346.50
+     - 511.56
+     - every pin but the symbol outputs
+   * - partition, east
+     - 346.50
+     - 511.56
+     - ``sym_data`` and ``sym_stb``
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal routing
+     - Supply grid
+     - Closed in the LEF view
+     - Left free over the block
+   * - ``eqam_top``
+     - Metal1 to TopMetal1
+     - Metal1 rails and TopMetal1 straps in the strips, TopMetal2 straps across the whole outline
+     - Metal1 to TopMetal2, over the whole outline
+     - none
+   * - ``eqam_part``
+     - Metal1 to Metal5
+     - Metal1 rails, TopMetal1 straps, and Metal5 straps over the SRAMs
+     - Metal1 to TopMetal1, over the whole outline
+     - TopMetal2, which the top uses for its supply straps
+
+Chip wiring must therefore go round ``eqam_top``. Inside the top, the partition's view closes TopMetal1 as well, so the nets between the west and east strips run in the 30 um channels between the partitions.
+
+No document or view sets a keep-out around ``eqam_top``. Both views reach up to 0.63 um beyond the south and north edges, where the TopMetal1 straps end, and the obstruction in the top's LEF runs from y = -0.63 um to 3,523.59 um. Inside the top, no rows lie within 10 um of a partition and placement blockages close the channels. Inside the partition, rows keep 10 um from every SRAM edge that faces logic and 30 um behind the context SRAM (:doc:`floorplan`, Partition).
+
+Power
+-----
+
+Supply hookup
+~~~~~~~~~~~~~
+
+The chip supply reaches the block on the top's TopMetal2 straps. They run east to west over the full width of ``eqam_top``, VDD and VSS in turn, and they reach both the west and the east edge. The view leaves no other TopMetal2 over the block, so the chip connects to these straps. Where a strap crosses a partition it lands on the partition's vertical TopMetal1 pins through TopMetal1-TopMetal2 vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer and direction
+     - Width
+     - Pitch of each net
+     - Centres
+     - Run
+   * - ``eqam_top``
+     - TopMetal2, east to west, full width
+     - 8 um
+     - 60 um
+     - VDD at y = 10 + 60k um, VSS at y = 40 + 60k um
+     - sign-off
+   * - ``eqam_part``
+     - TopMetal1, south to north, full height
+     - 2.2 um
+     - 37.8 um
+     - VDD at x = 13.6 + 37.8k um, VSS at x = 32.5 + 37.8k um
+     - sign-off
+
+Each partition copy is joined at 630 or 675 via points of each net, and ``u_part3`` has 675 VDD and 630 VSS points (run: supply).
+
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um must be at least 5 um apart (rule TM2.bR of the kit). ``make check-tm2`` checks this on the GDS of both levels. The top's straps leave 22.0 um between neighbours with no violation, and the partition has no TopMetal2 (run: supply). The outermost straps lie 6 um inside the south edge and 29 um inside the north edge, so a wide chip line outside the outline meets the rule against them. The checker takes any GDS, so the chip's own TopMetal2 can be checked the same way (``python3 scripts/check_tm2_spacing.py --top CELL chip.gds``).
+
+Static drop
+~~~~~~~~~~~
+
+Static drop is at most 3% per rail over both levels, shared out as 2% in the partition and 1% at the top. The two levels were solved separately, so their drops add. The partition was solved with ideal supplies at the via points of ``u_part3``, the copy with the largest drop of the four. The top was solved with ideal supplies along the whole length of its TopMetal2 straps, and each partition drew the power of its own run through its abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - ``eqam_part``
+     - 0.356 mV (0.030%)
+     - 0.384 mV (0.032%)
+     - 2%
+     - sign-off
+   * - ``eqam_top``, estimate
+     - 0.691 mV (0.058%)
+     - 0.925 mV (0.077%)
+     - 1%
+     - sign-off
+   * - both levels added, estimate
+     - 1.047 mV (0.087%)
+     - 1.309 mV (0.109%)
+     - 3%
+     - sign-off
+
+Percentages are of 1.2 V at the typical corner. Neither figure holds the chip's own drop up to the straps, the drop along a strap that is fed only at its ends, or the resistance of the vias between the two grids. Dynamic drop and current density were not examined.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The workload run keeps all 12 channels running with mixed depths, QAM orders and rates for 508,249 core cycles (4.84 ms). Power is taken at the typical corner (1.20 V, 25 C) in the functional mode, with activity from a simulation without cell delays, so glitch power is left out. The top counts every partition copy with the power of the partition's own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Of which
+     - Run
+   * - ``eqam_part``
+     - 11.34 mW
+     - 3.06 mW clock network, 0.90 mW SRAMs, 6.5 uW leakage
+     - sign-off
+   * - ``eqam_top``, estimate
+     - 76.86 mW
+     - 31.51 mW in the top's own cells (17.85 mW of it in the clock network), 45.35 mW for the four partitions
+     - sign-off
+
+Power was not measured on the throughput run, in which every channel runs 256-QAM at 6.047 Msymbol/s.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Input capacitance, slow (estimate)
+     - Drives
+   * - ``core_clk``
+     - 105 MHz (9.523 ns)
+     - 25 MHz (40 ns)
+     - 0.51 pF
+     - the datapath, the SRAMs and the core half of every crossing
+   * - ``hclk``
+     - 50 MHz (20 ns)
+     - 25 MHz (40 ns)
+     - 0.15 pF
+     - the AHB-Lite slave, the registers and the fabric half of every crossing
+
+The input capacitance is that of the top's Liberty view. The two clocks are asynchronous to each other. Every path between them ends in a two-flop synchronizer or carries data that a request and acknowledge handshake holds still for at least two cycles of the receiving clock (:doc:`spec`, section "Configuration, registers and crossings"). The constraints bound these paths to one core period in both directions and cut hold between the clocks. The top's sign-off found 89 crossing endpoints, each of a listed kind. The bench runs ``hclk`` at 20.001 ns so that its edges drift across the core cycle, and no other ratio of the two clocks was simulated.
+
+Insertion delay from the top's clock pins was measured flat, with every partition's netlist in place, in the functional mode. That run used the flow's own extraction, which makes the top's tree 80 to 95 ps slower at the slow corner than the sign-off's. Each cell gives the earliest and latest sink and, in parentheses, the mean, in ns. The other partition copies are within 28 ps of ``u_part0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - ``core_clk``, top's 2,611 registers
+     - 2.085 to 2.519 (2.369)
+     - 1.288 to 1.501 (1.414)
+     - 0.807 to 0.914 (0.864)
+     - flat
+   * - ``core_clk``, 2,970 registers of ``u_part0``
+     - 2.810 to 3.025 (2.934)
+     - 1.693 to 1.826 (1.765)
+     - 1.053 to 1.142 (1.103)
+     - flat
+   * - ``core_clk``, all 14,491 registers
+     - 2.085 to 3.025 (2.821)
+     - 1.288 to 1.826 (1.691)
+     - 0.807 to 1.142 (1.049)
+     - flat
+   * - ``core_clk``, 32 SRAM clock pins
+     - 2.070 to 2.175 (2.120)
+     - 1.230 to 1.303 (1.265)
+     - 0.751 to 0.803 (0.777)
+     - flat
+   * - ``hclk``, 594 registers
+     - 0.893 to 0.920 (0.905)
+     - 0.549 to 0.566 (0.557)
+     - 0.350 to 0.360 (0.355)
+     - flat
+
+The partitions' registers hang about 0.55 ns behind the top's at the slow corner. That offset makes up most of the 0.94 ns spread from the ``core_clk`` pin, and the flat timing run covers the paths across it.
+
+The port budgets count from the mean clock arrival at the block's registers. A chip register that talks to the block gets the full budget when its own clock arrives at that mean, and gains or loses the difference otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Mean arrival at the level's registers, slow / typical / fast (ns)
+     - Largest offset of a port register from the mean, slow / typical / fast (ns)
+     - Run
+   * - ``eqam_top``, ``core_clk``
+     - 2.287 / 1.393 / 0.898
+     - 0.190 / 0.080 / 0.057
+     - sign-off
+   * - ``eqam_top``, ``hclk``
+     - 0.877 / 0.550 / 0.360
+     - 0.013 / 0.009 / 0.008
+     - sign-off
+   * - ``eqam_part``, ``core_clk``
+     - 2.023 / 1.238 / 0.796
+     - 0.116 / 0.072 / 0.051
+     - sign-off
+
+The sign-off's own skew figure is 0.31 ns at the top, over its own registers, and 0.23 ns in the partition. Clock slew at the sinks is 50 ps at the top and 51 ps in the partition at the typical corner.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion and release
+     - Minimum length alone
+     - Effect alone
+   * - ``rst_n``
+     - Asserts asynchronously and has no budget at the pin. It is released through two ``core_clk`` flops at the top and two more in each partition.
+     - 8 ``core_clk`` cycles and 3 ``hclk`` cycles
+     - Every channel stops, ``st_ready`` and ``sym_stb`` fall at once, and the counters and BIST results clear. Accesses to core registers end with ERROR. When it ends, the registers cross again and every enabled channel restarts from label 0 with a fill pass.
+   * - ``hresetn``
+     - Synchronous to ``hclk`` and timed as an AHB input (10 ns). A copy released through two ``core_clk`` flops resets the core shadows and the core half of every crossing.
+     - 3 ``hclk`` cycles and 8 ``core_clk`` cycles
+     - The registers return to their reset values, so every channel is disabled. The core shadows and counters clear at once and the channels stop.
+   * - both
+     - as above
+     - the longer of the two
+     - as both
+
+The minimum lengths are those of :doc:`interface` (Resets), and the bench's ``reset_core`` run makes its first core reset at the minimum length. In ``test_mode`` every reset synchronizer is bypassed and both resets act on the flops at once.
+
+Port budgets
+------------
+
+The budget is the delay outside the block, as set in the constraints and in the limits that the sign-off checks. Every minimum delay is 0. The constraints take a ``sg13g2_buf_4`` as the driver of every input and 10 fF as the load on every output. The functional budgets hold in the shift mode too. Every input is captured in a register at the port and every output leaves from one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Share of the period
+   * - ``st_valid``, ``st_chan``, ``st_sop``, ``st_data`` (in)
+     - ``core_clk``
+     - 3.8 ns
+     - 40%
+   * - ``st_ready`` (out)
+     - ``core_clk``
+     - 3.8 ns
+     - 40%
+   * - ``sym_data``, ``sym_stb`` (out)
+     - ``core_clk``
+     - 4.8 ns
+     - 50%
+   * - AHB-Lite inputs and ``hresetn``
+     - ``hclk``
+     - 10.0 ns
+     - 50%
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` (out)
+     - ``hclk``
+     - 9.0 ns
+     - 45%
+   * - ``scan_in`` and ``scan_out``, bits 0 to 18
+     - ``core_clk``
+     - 10 ns in shift
+     - 25%
+   * - ``scan_in`` and ``scan_out``, bit 19
+     - ``hclk``
+     - 10 ns in shift
+     - 25%
+   * - ``rst_n``
+     - none
+     - asynchronous
+     -
+
+At sign-off the worst input path kept 2.058 ns beyond its budget (``st_chan``) and the worst output 3.731 ns (``sym_stb``), both at the slow corner. Hold at the ports kept 0.094 ns at the inputs and 0.186 ns at the outputs, at the fast corner.
+
+The partition's own pins give the top 60% of the core period (5.714 ns) and keep 40%, with a ``sg13g2_buf_4`` driver and 100 fF of load. Its ``rst_n`` is bounded at 3.809 ns.
+
+Latency and bank map
+--------------------
+
+The block delays every byte by a constant C beyond the delay of an ideal encoder. C is defined in :doc:`spec` (Latency constant), together with its two exceptions. The bench measures C on every byte of every run and checks it against the ``LATENCY`` register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - C, and the reset value of ``LATENCY``
+     - 160 core cycles (159 for the second beat of a pair)
+     - sign-off, every bench run
+   * - C in symbol periods, largest
+     - 9.214 at 6.047 Msymbol/s, against a limit of 16
+     - sign-off
+
+The bank word of every interleaver branch at each depth is listed in :doc:`bank_map`.
+
+Test
+----
+
+Scan
+~~~~
+
+In the shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. Chains stay inside one clock domain, and the clock gates take ``scan_en`` on their test enable. Because ``test_mode`` takes the resets straight to the flops, the scan shift check holds ``rst_n`` and ``hresetn`` high. ``scan_out`` is 0 in functional use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan bits
+     - Chain
+     - Clock
+     - Flops
+     - Run
+   * - 4p to 4p+3
+     - chains 0 to 3 of partition p
+     - ``core_clk``
+     - 743, 742, 743, 742
+     - sign-off
+   * - 16, 17, 18
+     - the top's own
+     - ``core_clk``
+     - 870, 871, 870
+     - sign-off
+   * - 19
+     - the top's own
+     - ``hclk``
+     - 594
+     - sign-off
+
+The chain lengths come from the scan shift check that ran on the signed-off build after the sign-off runs, which shifted all 20 chains (15,085 flops) in simulation. The constraints time two modes, func and shift, so capture is not timed as a mode of its own, and no run record covers capture or test patterns.
+
+BIST
+~~~~
+
+BIST is run through the registers of :doc:`interface` (Register map):
+
+1. Disable every channel (``CH_CTRL.ENABLE`` = 0) and check that ``STATUS.CORE_UP`` is 1.
+2. Write 1 to ``BIST_CTRL.START``. The write ends with ERROR if a channel is enabled, BIST is already busy or the core is in reset.
+3. ``STATUS.BIST_BUSY`` is 1 while March C- runs over every SRAM of every partition. A write that enables a channel is rejected until it ends.
+4. Read ``BIST_RESULT`` until ``DONE`` (bit 31) is 1. In the three-channel build bits 5p+2 to 5p flag banks 0 to 2 of partition p and bit 5p+3 its context SRAM. Bit 5p+4 reads 0.
+
+A BIST run takes about 10,300 core cycles (0.1 ms), ten operations for each of 1,024 addresses and the drain of the fail flags. In the sign-off's bench the ``registers`` run finished two BIST runs in a row 10,298 cycles apart. The bench's second random-reset run held bit 63 of every bank at 1 and read ``BIST_RESULT`` = 0x80039CE7, which flags every bank and no context SRAM.
+
+Runs cited
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name in the tables
+     - Run
+   * - sign-off
+     - The whole sign-off runs of ``eqam_part`` and ``eqam_top`` with ``--record`` on commit 93ee24b, described in :doc:`Whole sign-off of both levels after the bench changes <../runs/2026-12-26-signoff>`, with the views of the layout that they signed off and the project's own checks run on the same build afterwards.
+   * - flat
+     - :doc:`Flat timing of the top with its four partitions <../runs/2026-12-25-flat-timing>` (``make flat-timing clock-report``) on the same layout.
+   * - supply
+     - :doc:`Partition supply points and TopMetal2 spacing <../runs/2026-12-25-supply-and-tm2>` on the same layout.
