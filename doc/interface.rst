@@ -163,7 +163,7 @@ Register map
      - ``BIST_RESULT``
      - RO, core
      - 0
-     - bits ``5p+4:5p`` fail flags of partition ``p`` (banks 0 to 3, then the context SRAM), bit 31 ``DONE``
+     - bits ``5p+4:5p`` fail flags of partition ``p`` (one bit per bank, banks ``0`` to ``CHANNELS-1``, then the context SRAM; with three channels bit ``5p+3`` is the context SRAM and bit ``5p+4`` reads 0), bit 31 ``DONE``
    * - 0x020 + 8p
      - ``PERF_BUSY[p]``
      - RO, core
