@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails if a netlist, DEF, LEF, library list or GDS of the build names a withdrawn SRAM macro."""
+"""Fails if a netlist, DEF, LEF, library list, GDS, SDC or SPEF of the build names a withdrawn SRAM macro."""
 
 import argparse
 import gzip
@@ -8,10 +8,10 @@ from pathlib import Path
 
 WITHDRAWN = [b"RM_IHPSG13_1P_2048x64"]
 
-# netlists, layouts, abstracts, libraries and the lists that name them
+# netlists, layouts, abstracts, libraries, the lists that name them, constraints and parasitics
 SUFFIXES = {
     ".v", ".sv", ".vg", ".def", ".lef", ".tlef", ".gds", ".gds2", ".gdsii", ".oas", ".odb",
-    ".lib", ".libs", ".list", ".f", ".mk", ".tcl", ".cdl", ".spice", ".json",
+    ".lib", ".libs", ".list", ".f", ".mk", ".tcl", ".cdl", ".spice", ".json", ".sdc", ".spef",
 }
 CHUNK = 1 << 22
 
@@ -60,7 +60,7 @@ def main():
             offenders.append((path, sorted(name.decode() for name in found)))
 
     if not checked:
-        print(f"check_withdrawn: {root} holds no netlist, layout, LEF or library list, so nothing was checked", file=sys.stderr)
+        print(f"check_withdrawn: {root} holds no netlist, layout, LEF, library list, SDC or SPEF, so nothing was checked", file=sys.stderr)
         return 2
     for path, names in offenders:
         print(f"check_withdrawn: {path} names {', '.join(names)}")
