@@ -90,7 +90,7 @@ help:
 	@echo "make layout             place, route and write views of both levels (mk/layout.mk)"
 	@echo "make eco-part           ECO pass on the routed partition, to 6_final (eco-top for the top)"
 	@echo "make equiv-part-final   prove the partition's final netlist equal to the RTL (equiv-top-final)"
-	@echo "make handoff            GDS, abstract, Liberty, netlists and SPEF of both levels in $(BUILD)/handoff"
+	@echo "make handoff            GDS, abstract, Liberty, netlists, SPEF and SDC of both levels in $(BUILD)/handoff"
 	@echo "make check-withdrawn    fail if the build names the withdrawn SRAM"
 	@echo "make supply-points      write the partition's supply points from the routed top (check-supply-points compares)"
 	@echo "make check-outline-selftest  each floorplan must stop on a netlist grown past its fixed outline"

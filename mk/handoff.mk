@@ -1,12 +1,21 @@
-# Hand-off of both levels from their final databases: GDS, abstract, Liberty, netlists and SPEF
+# Hand-off of both levels from their final databases: GDS, abstract, Liberty, netlists, SPEF and SDC
 
-.PHONY: handoff handoff-checks-selftest
+.PHONY: handoff handoff-sdc-selftest handoff-checks-selftest
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LEVELS := eqam_part eqam_top
+HANDOFF_MODES := func shift
+HANDOFF_READBACK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_SIGNOFF := $(BUILD)/signoff
 LAYOUT_THREADS ?= 4
+
+# The written SDC keeps the reference registers that the port budgets get at this corner.
+HANDOFF_SDC_CORNER := slow_1p08V_125C
+
+# A read-back pair may differ by 2% of the core clock's period, the sign-off record's tolerance.
+HANDOFF_CLOCK := core_clk
+HANDOFF_TOLERANCE_PCT := 2
 
 # This file is read before mk/layout.mk, so targets and prerequisites name the layout's files by
 # path, and the layout's variables are used in recipes only.
@@ -19,6 +28,9 @@ define handoff_run
 	@$(HANDOFF_ENV) $(1) $(PNR) $(2) > $(3) 2>&1 || { tail -n 30 $(3); echo "handoff: $(2) failed, see $(3)"; exit 1; }
 endef
 
+# $(call handoff_block_lib,BLOCK,CORNER): the hand-off Liberty of a block placed in the level
+handoff_block_lib = $(if $(1),$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib)
+
 # $(call handoff_level,DESIGN,BLOCK)
 define handoff_level
 HANDOFF_$(1)_LAYOUT_VIEWS := $(BUILD)/$(1)/layout/$(1).lef $(foreach corner,$(TECH_CORNERS),$(BUILD)/$(1)/layout/$(1)_$(corner).lib)
@@ -26,7 +38,8 @@ HANDOFF_$(1)_VIEWS := $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef 
   $(foreach corner,$(TECH_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib)
 HANDOFF_$(1)_NETLISTS := $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v
 HANDOFF_$(1)_SPEFS := $(foreach corner,$(TECH_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
-HANDOFF_FILES += $$(HANDOFF_$(1)_VIEWS) $$(HANDOFF_$(1)_NETLISTS) $$(HANDOFF_$(1)_SPEFS)
+HANDOFF_$(1)_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
+HANDOFF_FILES += $$(HANDOFF_$(1)_VIEWS) $$(HANDOFF_$(1)_NETLISTS) $$(HANDOFF_$(1)_SPEFS) $$(HANDOFF_$(1)_SDCS)
 
 # GDS, abstract and Liberty, as the layout flow wrote them
 # The GDS is hashed here but not made. Its rule compares times with flow/common/gds.py, which a
@@ -69,6 +82,42 @@ $(HANDOFF_WORK)/$(1)/signoff_spef.stamp: $$(HANDOFF_$(1)_SPEFS) FORCE
 $(HANDOFF_WORK)/$(1)/signoff_spef.txt: $(HANDOFF_WORK)/$(1)/signoff_spef.stamp
 	@$$(PYTHON) scripts/handoff.py parasitics --design $(1) --ours $(HANDOFF_DIR)/$(1) \
 	  --signoff $(HANDOFF_SIGNOFF)/$(1)/parasitics --corners $$(TECH_CORNERS) --out $$@
+
+# constraints, one session a mode
+$(HANDOFF_WORK)/$(1)/constraints.stamp: $(BUILD)/$(1)/layout/6_final.odb $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SDC_CORNER).spef \
+  $(call handoff_block_lib,$(2),$(HANDOFF_SDC_CORNER)) FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/layout/6_final.odb $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SDC_CORNER).spef \
+	  $(call handoff_block_lib,$(2),$(HANDOFF_SDC_CORNER)) $$(LIB_$(HANDOFF_SDC_CORNER)) constraints/$(1).sdc $$(SDC_HELPER) \
+	  $$(LAYOUT_TECH) scripts/handoff/constraints.tcl scripts/handoff.py,$$(HANDOFF_WORDS))
+
+$$(HANDOFF_$(1)_SDCS) &: $(HANDOFF_WORK)/$(1)/constraints.stamp
+	@for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_WORK)/$(1)/constraints_$$$$mode.log; echo "handoff: scripts/handoff/constraints.tcl $$$$mode > $$$$log"; \
+	  $$(HANDOFF_ENV) DESIGN=$(1) HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) \
+	    HANDOFF_DB=$(BUILD)/$(1)/layout/6_final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SDC_CORNER).spef \
+	    HANDOFF_BLOCK_LIBS="$(call handoff_block_lib,$(2),$(HANDOFF_SDC_CORNER))" HANDOFF_PROJECT_SDC=constraints/$(1).sdc \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc $$(PNR) scripts/handoff/constraints.tcl > $$$$log 2>&1 \
+	    || { tail -n 30 $$$$log; echo "handoff: constraints of $(1) in $$$$mode failed, see $$$$log"; exit 1; }; \
+	done
+	@$$(PYTHON) scripts/handoff.py sdc $$(HANDOFF_$(1)_SDCS)
+
+# read-back
+$(HANDOFF_WORK)/$(1)/readback.stamp: $(HANDOFF_DIR)/$(1)/$(1).v $$(HANDOFF_$(1)_SPEFS) $$(HANDOFF_$(1)_SDCS) \
+  $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(call handoff_block_lib,$(2),$(corner))) FORCE
+	$$(call content_stamp,$$@,$(HANDOFF_DIR)/$(1)/$(1).v $$(HANDOFF_$(1)_SPEFS) $$(HANDOFF_$(1)_SDCS) \
+	  $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(call handoff_block_lib,$(2),$(corner)) $$(LIB_$(corner))) \
+	  constraints/$(1).sdc $$(SDC_HELPER) $$(LAYOUT_TECH) scripts/handoff/readback.tcl,$$(HANDOFF_WORDS) $(HANDOFF_CLOCK))
+endef
+
+# $(call handoff_readback,DESIGN,BLOCK,MODE,CORNER,KIND,SDC): figures of one fresh timing session
+define handoff_readback
+$(HANDOFF_WORK)/readback/$(1)/$(3)/$(4)/$(5).txt: $(HANDOFF_WORK)/$(1)/readback.stamp
+	@mkdir -p $$(@D)
+	@$$(HANDOFF_ENV) DESIGN=$(1) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_KIND=$(5) HANDOFF_CLOCK=$(HANDOFF_CLOCK) \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(4).spef \
+	  HANDOFF_BLOCK_LIBS="$(call handoff_block_lib,$(2),$(4))" HANDOFF_SDC=$(6) HANDOFF_FIGURES=$$@ \
+	  $$(call TIME_SCRIPT,scripts/handoff/readback.tcl) > $$(@D)/$(5).log 2>&1 \
+	  || { tail -n 20 $$(@D)/$(5).log; echo "handoff: read-back of $(1) $(3) $(4) with the $(5) SDC failed, see $$(@D)/$(5).log"; exit 1; }
 endef
 
 HANDOFF_BLOCK_eqam_part :=
@@ -76,14 +125,24 @@ HANDOFF_BLOCK_eqam_top := eqam_part
 HANDOFF_FILES :=
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(HANDOFF_BLOCK_$(level)))))
 
-# manifest, redone when the files it lists or the scripts change
+HANDOFF_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+  $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(HANDOFF_WORK)/readback/$(level)/$(mode)/$(corner))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_READBACK_CORNERS), \
+  $(eval $(call handoff_readback,$(level),$(HANDOFF_BLOCK_$(level)),$(mode),$(corner),project,constraints/$(level).sdc)) \
+  $(eval $(call handoff_readback,$(level),$(HANDOFF_BLOCK_$(level)),$(mode),$(corner),written,$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc)))))
+
+# read-back table and manifest, redone when the files they list or the scripts change
 $(HANDOFF_WORK)/summary.stamp: FORCE
 	$(call content_stamp,$@,scripts/handoff.py scripts/check_withdrawn.py,)
+
+$(HANDOFF_DIR)/readback.txt: $(foreach run,$(HANDOFF_RUNS),$(run)/project.txt $(run)/written.txt) $(HANDOFF_WORK)/summary.stamp
+	@$(PYTHON) scripts/handoff.py readback --table $@ --tolerance-pct $(HANDOFF_TOLERANCE_PCT) --clock $(HANDOFF_CLOCK) $(HANDOFF_RUNS)
 
 $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_FILES) $(HANDOFF_WORK)/summary.stamp
 	@$(PYTHON) scripts/handoff.py manifest --out $@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))
 
-handoff: $(HANDOFF_DIR)/MANIFEST.sha256 $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/signoff_spef.txt)
+handoff: $(HANDOFF_DIR)/MANIFEST.sha256 $(HANDOFF_DIR)/readback.txt \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/signoff_spef.txt)
 
 # self-tests
 # $(call handoff_expect,STATUS,TEXT,LOG,COMMAND): the command must exit with STATUS and print TEXT
@@ -93,7 +152,39 @@ define handoff_expect
 	  || { echo "handoff self-test: expected exit $(1) and '$(2)', got exit $$status, see $(3)"; exit 1; }
 endef
 
-# The checks must fail on an abstract without obstructions, on a netlist with supplies given
+# $(call handoff_selftest_session,SDC,FIGURES): the partition timed in func at the slow corner under SDC
+handoff_selftest_session = $(HANDOFF_ENV) DESIGN=eqam_part HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C \
+  HANDOFF_KIND=written HANDOFF_CLOCK=$(HANDOFF_CLOCK) HANDOFF_NETLIST=$(HANDOFF_DIR)/eqam_part/eqam_part.v \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/eqam_part/eqam_part_slow_1p08V_125C.spef HANDOFF_BLOCK_LIBS= HANDOFF_SDC=$(1) \
+  HANDOFF_FIGURES=$(2) $(call TIME_SCRIPT,scripts/handoff/readback.tcl) > $(2:.txt=.log) 2>&1
+
+# The read-back must fail on a written SDC without its output delays and on one with a shorter
+# core clock, and must not pass an unfinished report. The project's own SDC is no plain SDC.
+HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
+HANDOFF_SELFTEST_RUN := $(HANDOFF_WORK)/readback/eqam_part/func/slow_1p08V_125C
+HANDOFF_SELFTEST_SDC := $(HANDOFF_DIR)/eqam_part/eqam_part_func.sdc
+
+handoff-sdc-selftest: $(HANDOFF_DIR)/readback.txt
+	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST)
+	@grep -v '^set_output_delay' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/no_outputs.sdc
+	@sed 's/^\(create_clock -name core_clk -period\) [0-9.]*/\1 8.000000/' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/period.sdc
+	@sed '$$d' $(HANDOFF_SELFTEST_RUN)/written.txt > $(HANDOFF_SELFTEST)/unfinished.txt
+	@for edit in no_outputs period; do \
+	  ! cmp -s $(HANDOFF_SELFTEST)/$$edit.sdc $(HANDOFF_SELFTEST_SDC) || { echo "handoff self-test: $$edit.sdc is unchanged"; exit 1; }; \
+	  $(call handoff_selftest_session,$(HANDOFF_SELFTEST)/$$edit.sdc,$(HANDOFF_SELFTEST)/$$edit.txt) \
+	    || { echo "handoff self-test: the session on $$edit.sdc failed, see $(HANDOFF_SELFTEST)/$$edit.log"; exit 1; }; \
+	done
+	$(call handoff_expect,1,setup_to_outputs_ns written none,$(HANDOFF_SELFTEST)/no_outputs.compare, \
+	  $(PYTHON) scripts/handoff.py compare --project $(HANDOFF_SELFTEST_RUN)/project.txt --written $(HANDOFF_SELFTEST)/no_outputs.txt)
+	$(call handoff_expect,1,period_ns written 8.0000,$(HANDOFF_SELFTEST)/period.compare, \
+	  $(PYTHON) scripts/handoff.py compare --project $(HANDOFF_SELFTEST_RUN)/project.txt --written $(HANDOFF_SELFTEST)/period.txt)
+	$(call handoff_expect,2,missing or unfinished,$(HANDOFF_SELFTEST)/unfinished.compare, \
+	  $(PYTHON) scripts/handoff.py compare --project $(HANDOFF_SELFTEST_RUN)/project.txt --written $(HANDOFF_SELFTEST)/unfinished.txt)
+	$(call handoff_expect,1,source is no SDC command,$(HANDOFF_SELFTEST)/project_sdc.lint, \
+	  $(PYTHON) scripts/handoff.py sdc constraints/eqam_part.sdc)
+	@echo "handoff-sdc-selftest: every bad input failed as expected"
+
+# The other checks must fail on an abstract without obstructions, on a netlist with supplies given
 # as the logical one, and on parasitics of the wrong corners.
 HANDOFF_CHECKS_SELFTEST := $(HANDOFF_WORK)/checks_selftest
 

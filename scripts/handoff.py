@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks and listings of the hand-off folders: views, netlists, parasitics and manifest."""
+"""Checks and listings of the hand-off folders: views, netlists, parasitics, constraints, read-back and manifest."""
 
 import argparse
 import hashlib
@@ -367,6 +367,193 @@ def command_parasitics(args):
         sys.exit(1)
 
 
+# constraints
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
+    "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_clock_sense", "set_sense",
+    "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path",
+    "set_multicycle_path", "set_case_analysis", "set_logic_zero", "set_logic_one", "set_disable_timing",
+    "set_timing_derate", "set_max_fanout", "set_max_transition", "set_max_capacitance", "set_load",
+    "set_driving_cell", "set_input_transition", "set_units", "set_operating_conditions", "set_wire_load_model",
+    "set_max_area", "set_ideal_network", "group_path",
+}
+SDC_QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "get_lib_pins",
+               "all_inputs", "all_outputs", "all_clocks", "all_registers", "current_design"}
+
+
+def sdc_commands(path):
+    """(line number, text) of each command, with continued lines joined."""
+    commands, pending, start = [], "", 0
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not pending:
+            start = number
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        commands.append((start, pending + line))
+        pending = ""
+    if pending:
+        commands.append((start, pending))
+    return commands
+
+
+def sdc_faults(text):
+    """What keeps a command from being plain SDC: variables, scripts, or queries other than object lists."""
+    faults, depth, index = [], 0, 0
+    while index < len(text):
+        char = text[index]
+        if char == "\\":
+            index += 2
+            continue
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+        elif depth == 0 and char == "$":
+            faults.append("a variable")
+        elif depth == 0 and char == ";":
+            faults.append("two commands on a line")
+        elif depth == 0 and char == "[":
+            query = re.match(r"\[\s*([^\s\]]+)", text[index:])
+            if not query or query.group(1) not in SDC_QUERIES:
+                faults.append(f"the command [{query.group(1) if query else ''}...]")
+        index += 1
+    if depth != 0:
+        faults.append("unbalanced braces")
+    return faults
+
+
+def command_sdc(args):
+    problems = []
+    for path in args.files:
+        commands = sdc_commands(path)
+        delays = references = 0
+        for number, text in commands:
+            name = text.split()[0]
+            if name not in SDC_COMMANDS:
+                problems.append(f"{path}:{number}: {name} is no SDC command")
+            for fault in sdc_faults(text):
+                problems.append(f"{path}:{number}: {fault}")
+            if name in ("set_input_delay", "set_output_delay"):
+                delays += 1
+                references += "-reference_pin" in text.split()
+        if not commands:
+            problems.append(f"{path}: no commands")
+        print(f"handoff: {Path(path).name}: {len(commands)} commands, {delays} port delays, {references} with a reference pin")
+    for problem in problems:
+        print(f"handoff: {problem}", file=sys.stderr)
+    if problems:
+        sys.exit(1)
+
+
+# read-back
+COUNTS = ("unannotated_drivers", "partial_drivers", "unconstrained_endpoints")
+LABELS = ("design", "mode", "corner", "sdc")
+
+
+def figures(path):
+    """{key: value} of a read-back's figures; None where the file is missing or unfinished."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError:
+        return None
+    if not lines or lines[-1] != "end":
+        return None
+    found = {}
+    for line in lines[:-1]:
+        words = line.split()
+        if len(words) != 2:
+            return None
+        found[words[0]] = words[1]
+    return found
+
+
+def differences(project, written, tolerance):
+    """(key, written, project) of every figure that differs by more than the tolerance."""
+    found = []
+    for key in sorted(set(project) | set(written)):
+        if key in LABELS:
+            continue
+        ours, theirs = written.get(key, "none"), project.get(key, "none")
+        if key in COUNTS:
+            if ours != theirs:
+                found.append((key, ours, theirs))
+        elif (ours == "none") != (theirs == "none"):
+            found.append((key, ours, theirs))
+        elif ours != "none" and abs(float(ours) - float(theirs)) > tolerance:
+            found.append((key, ours, theirs))
+    return found
+
+
+def compare_pair(project_path, written_path, tolerance_pct):
+    """Returns (row values, differences); exits 2 where a report can't be read."""
+    project, written = figures(project_path), figures(written_path)
+    for path, found in ((project_path, project), (written_path, written)):
+        if found is None:
+            fail(f"{path} is missing or unfinished, so the read-back can't be compared", 2)
+    for key in LABELS[:3]:
+        if project.get(key) != written.get(key):
+            fail(f"{project_path} and {written_path} are of different runs ({key})", 2)
+    try:
+        tolerance = tolerance_pct / 100 * float(project["period_ns"])
+        found = differences(project, written, tolerance)
+    except (KeyError, ValueError) as error:
+        fail(f"{project_path} or {written_path} holds no number where one is expected: {error}", 2)
+    return project, written, tolerance, found
+
+
+def describe(project, found, tolerance):
+    label = f"{project['design']} {project['mode']} {project['corner']}"
+    lines = []
+    for key, ours, theirs in found:
+        if key in COUNTS:
+            reason = "counts must be equal"
+        elif "none" in (ours, theirs):
+            reason = "only one session has such paths"
+        else:
+            reason = f"{abs(float(ours) - float(theirs)):.3f} ns apart, more than {tolerance:.3f}"
+        lines.append(f"{label}: {key} written {ours}, project {theirs} ({reason})")
+    return lines
+
+
+def command_compare(args):
+    project, written, tolerance, found = compare_pair(args.project, args.written, args.tolerance_pct)
+    for line in describe(project, found, tolerance):
+        print(f"handoff: {line}")
+    if found:
+        sys.exit(1)
+    print(f"handoff: {project['design']} {project['mode']} {project['corner']}: the written SDC times as the project's")
+
+
+def command_readback(args):
+    rows, messages = [], []
+    for run in args.runs:
+        project, written, tolerance, found = compare_pair(f"{run}/project.txt", f"{run}/written.txt", args.tolerance_pct)
+        worst = max((abs(float(written[key]) - float(project[key])), key) for key in project
+                    if key.endswith("_ns") and written.get(key, "none") != "none" and project[key] != "none") if not found else None
+        rows.append((project["design"], project["mode"], project["corner"],
+                     written["setup_ns"], project["setup_ns"], written["hold_ns"], project["hold_ns"],
+                     f"{worst[0]:.4f}" if worst else "-", f"{tolerance:.3f}", "pass" if not found else "FAIL"))
+        messages += describe(project, found, tolerance)
+    header = ("level", "mode", "corner", "setup_sdc", "setup_proj", "hold_sdc", "hold_proj", "most_apart", "tolerance", "verdict")
+    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
+    table = [" ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() for row in [header] + rows]
+    notes = [
+        "# worst setup and hold slack in ns, each from a fresh session on the logical netlist, the hand-off SPEF",
+        "# and either the written SDC (_sdc) or the project's own (_proj); most_apart is the largest gap over",
+        f"# all figures of the pair (worst slack per path group, from inputs, to outputs); the tolerance is",
+        f"# {args.tolerance_pct:g}% of the period of {args.clock}",
+    ]
+    Path(args.table).write_text("\n".join(notes + table + messages) + "\n")
+    print("\n".join(table))
+    for message in messages:
+        print(f"handoff: {message}", file=sys.stderr)
+    if messages:
+        sys.exit(1)
+
+
 # manifest
 def command_manifest(args):
     sys.path.insert(0, str(Path(__file__).parent))
@@ -424,6 +611,20 @@ def main():
     parasitics.add_argument("--corners", nargs="+", required=True)
     parasitics.add_argument("--limit-pct", type=float, default=5.0)
     parasitics.add_argument("--out", required=True)
+
+    sdc = commands.add_parser("sdc", help="fail on anything but plain SDC commands")
+    sdc.add_argument("files", nargs="+")
+
+    compare = commands.add_parser("compare", help="compare one read-back of a written SDC with the project's")
+    compare.add_argument("--project", required=True)
+    compare.add_argument("--written", required=True)
+    compare.add_argument("--tolerance-pct", type=float, default=2.0)
+
+    readback = commands.add_parser("readback", help="compare every read-back and write the table")
+    readback.add_argument("--table", required=True)
+    readback.add_argument("--tolerance-pct", type=float, default=2.0)
+    readback.add_argument("--clock", required=True, help="the clock whose period sets the tolerance")
+    readback.add_argument("runs", nargs="+", help="folders with project.txt and written.txt")
 
     manifest = commands.add_parser("manifest", help="sizes and SHA-256 of every file in the folders")
     manifest.add_argument("--out", required=True)

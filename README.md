@@ -66,6 +66,7 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the open tools of the machine
 | `make signoff` | `make all`, then `signoff run` on each level and the project's own checks (flat timing, clock report, TopMetal2, floorplan, scan shift, four-state and withdrawn-macro) |
 | `make flat-timing clock-report` | flat timing of the routed top with its partitions, and clock insertion delay and skew |
 | `make supply-points` | the partition's supply points from the routed top, for its ir check |
+| `make handoff` | both levels' GDS, LEF abstract, Liberty, netlists with and without supplies, SPEF and plain SDC in `build/handoff/`, with a manifest and a read-back of the SDC against the project's. `make handoff-sdc-selftest handoff-checks-selftest` show its checks failing on bad inputs |
 | `make bench` | the top-level testbench in the simulator, all runs |
 | `make units-coding units-part units-top` | unit benches of the coding units, the partition and the top |
 
