@@ -46,6 +46,8 @@ set_timing_derate -late 1.05
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {$routed} {
   source [file dirname [info script]]/eco.tcl
+  source [file dirname [info script]]/cut_resistance.tcl
+  restore_cut_resistances $tech_lef
   extract_for_timing $rcx_rules
 } else {
   estimate_parasitics -placement

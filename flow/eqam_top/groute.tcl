@@ -13,12 +13,15 @@ set_routing_layers -signal $signal_layers
 
 # Metal2 crowds first and slows detailed routing most, so it keeps the largest reserve. The
 # vertical layers keep less than in the partition, because the strips' TopMetal1 straps every
-# 37.8 um take vertical tracks, and with 0.65 on Metal2 and 0.15 on Metal4 the global route was
-# left 8 tracks over at the partitions' pin mouths.
-set adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMetal1 0.15}
+# 37.8 um take vertical tracks, and the nets of the west strip converge on each partition's 165 um
+# of west pins. With 0.65 on Metal2 and 0.15 on Metal4 the global route was left 8 tracks over at
+# those pin mouths, and with 0.5 and 0.1 still 2 tracks over once hold buffers stood in front of them.
+# A lower reserve in a band along the mouths only moved the shortage to the band's edges.
+set adjustments {Metal2 0.45 Metal3 0.5 Metal4 0.05 Metal5 0.15 TopMetal1 0.1}
 dict for {layer share} $adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
+
 global_route_without_overflow -verbose
 estimate_parasitics -global_routing
 report_timed_stage 4_groute_first
