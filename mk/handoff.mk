@@ -42,9 +42,7 @@ HANDOFF_$(1)_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(
 HANDOFF_FILES += $$(HANDOFF_$(1)_VIEWS) $$(HANDOFF_$(1)_NETLISTS) $$(HANDOFF_$(1)_SPEFS) $$(HANDOFF_$(1)_SDCS)
 
 # GDS, abstract and Liberty, as the layout flow wrote them
-# The GDS is hashed here but not made. Its rule compares times with flow/common/gds.py, which a
-# fresh checkout makes newer, and streaming it again would change the signed-off layout.
-$(HANDOFF_WORK)/$(1)/views.stamp: $(BUILD)/$(1)/layout/6_final.def $$(HANDOFF_$(1)_LAYOUT_VIEWS) FORCE
+$(HANDOFF_WORK)/$(1)/views.stamp: $(BUILD)/$(1)/layout/6_final.gds $$(HANDOFF_$(1)_LAYOUT_VIEWS) FORCE
 	$$(call content_stamp,$$@,$(BUILD)/$(1)/layout/6_final.gds $(BUILD)/$(1)/layout/6_final.def \
 	  $$(HANDOFF_$(1)_LAYOUT_VIEWS) $(if $(2),$(BUILD)/$(2)/layout/6_final.gds) $$(TECH_LEF) scripts/handoff.py,$$(TECH_MACROS) $$(GDS_ALLOW_EMPTY))
 
@@ -70,7 +68,7 @@ $$(HANDOFF_$(1)_NETLISTS) &: $(HANDOFF_WORK)/$(1)/netlists.stamp
 # parasitics, and their totals against sign-off's own extraction
 $(HANDOFF_WORK)/$(1)/parasitics.stamp: $(BUILD)/$(1)/layout/6_final.odb FORCE
 	$$(call content_stamp,$$@,$(BUILD)/$(1)/layout/6_final.odb $$(LAYOUT_TECH) $$(TECH_LEF) $$(RCX_RULES) \
-	  flow/common/eco.tcl scripts/handoff/parasitics.tcl,$$(HANDOFF_WORDS))
+	  flow/common/eco.tcl flow/common/cut_resistance.tcl scripts/handoff/parasitics.tcl,$$(HANDOFF_WORDS))
 
 $$(HANDOFF_$(1)_SPEFS) &: $(HANDOFF_WORK)/$(1)/parasitics.stamp
 	$$(call handoff_run,DESIGN=$(1) HANDOFF_DB=$(BUILD)/$(1)/layout/6_final.odb HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \

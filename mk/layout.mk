@@ -82,7 +82,7 @@ PART_CTS_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/clock.
 PART_GROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/eqam_part/groute.tcl
 PART_ROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/eqam_part/route.tcl
 PART_ECO_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/eco.tcl flow/eqam_part/eco.tcl
-PART_VIEW_INPUTS := $(PART_SDC) $(LAYOUT_TECH) flow/common/eco.tcl flow/common/abstract.tcl
+PART_VIEW_INPUTS := $(PART_SDC) $(LAYOUT_TECH) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/abstract.tcl
 
 $(PART_LAYOUT)/1_floorplan.stamp: $(PART_FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$@,$(PART_FLOORPLAN_INPUTS),$(LAYOUT_WORDS))
@@ -101,7 +101,10 @@ $(eval $(call layout_stage,$(PART_LAYOUT),4_groute,3_cts,$(PART_GROUTE_INPUTS),$
 $(eval $(call layout_stage,$(PART_LAYOUT),5_route,4_groute,$(PART_ROUTE_INPUTS),$(PART_ENV),flow/eqam_part/route.tcl))
 $(eval $(call layout_stage,$(PART_LAYOUT),6_final,5_route,$(PART_ECO_INPUTS),$(PART_ENV),flow/eqam_part/eco.tcl))
 
-$(PART_LAYOUT)/6_final.gds: $(PART_LAYOUT)/6_final.def flow/common/gds.py
+$(PART_LAYOUT)/gds.stamp: $(PART_LAYOUT)/6_final.def FORCE
+	$(call content_stamp,$@,$(PART_LAYOUT)/6_final.def flow/common/gds.py,$(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES))
+
+$(PART_LAYOUT)/6_final.gds: $(PART_LAYOUT)/gds.stamp
 	$(call stream_gds,$(PART_LAYOUT),eqam_part,,)
 
 $(PART_LAYOUT)/views.stamp: $(PART_VIEW_INPUTS) FORCE
@@ -122,7 +125,7 @@ TOP_CTS_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/c
 TOP_GROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/eqam_top/groute.tcl
 TOP_ROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/eqam_top/route.tcl
 TOP_ECO_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/eco.tcl flow/eqam_top/eco.tcl
-TOP_VIEW_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(PART_VIEWS) flow/common/eco.tcl flow/common/abstract.tcl
+TOP_VIEW_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(PART_VIEWS) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/abstract.tcl
 
 $(TOP_LAYOUT)/1_floorplan.stamp: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(LAYOUT_WORDS))
@@ -141,7 +144,10 @@ $(eval $(call layout_stage,$(TOP_LAYOUT),4_groute,3_cts,$(TOP_GROUTE_INPUTS),$(T
 $(eval $(call layout_stage,$(TOP_LAYOUT),5_route,4_groute,$(TOP_ROUTE_INPUTS),$(TOP_ENV),flow/eqam_top/route.tcl))
 $(eval $(call layout_stage,$(TOP_LAYOUT),6_final,5_route,$(TOP_ECO_INPUTS),$(TOP_ENV),flow/eqam_top/eco.tcl))
 
-$(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.def $(PART_LAYOUT)/6_final.gds flow/common/gds.py
+$(TOP_LAYOUT)/gds.stamp: $(TOP_LAYOUT)/6_final.def $(PART_LAYOUT)/6_final.gds FORCE
+	$(call content_stamp,$@,$(TOP_LAYOUT)/6_final.def $(PART_LAYOUT)/6_final.gds $(PART_LAYOUT)/eqam_part.lef flow/common/gds.py,$(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES))
+
+$(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/gds.stamp
 	$(call stream_gds,$(TOP_LAYOUT),eqam_top,$(PART_LAYOUT)/eqam_part.lef,$(PART_LAYOUT)/6_final.gds)
 
 $(TOP_LAYOUT)/views.stamp: $(TOP_VIEW_INPUTS) FORCE

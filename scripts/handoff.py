@@ -192,8 +192,6 @@ def command_views(args):
     facts = def_facts(layout / "6_final.def")
     facts["macros"] = set(args.macros)
     gds = layout / "6_final.gds"
-    if gds.stat().st_mtime < (layout / "6_final.def").stat().st_mtime:
-        fail(f"{gds} is older than its DEF: stream it again (make layout) before the hand-off")
     blocks = [block.split("=", 1) for block in args.block]
     check_gds(gds, design, facts, args.allow_empty, blocks)
     check_lef(layout / f"{design}.lef", design, facts, args.tech_lef)

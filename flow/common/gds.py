@@ -84,12 +84,20 @@ def main():
         merged.read(str(path))
 
     # A partition's via cells come from its own DEF and may share a name with other vias here, so
-    # they are renamed after the partition before they join. Its cells of the kit merge with ours.
+    # they are renamed after the partition before they join. Its copies of the kit's cells and SRAMs
+    # are emptied first, because reading adds a cell's shapes to the one of its name already here.
+    drawn_here = {cell.name for cell in merged.each_cell()
+                  if not cell.is_empty() and not cell.name.startswith("VIA_") and cell.cell_index() != top.cell_index()}
     with tempfile.TemporaryDirectory() as scratch:
         for path in args.block_gds:
             block = db.Layout()
             block.read(str(path))
             name = block.top_cell().name
+            for cell_name in sorted(drawn_here):
+                if block.has_cell(cell_name):
+                    cell = block.cell(cell_name)
+                    cell.prune_subcells()
+                    cell.clear()
             for cell in block.each_cell():
                 if cell.name.startswith("VIA_"):
                     cell.name = f"{name}_{cell.name}"
