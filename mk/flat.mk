@@ -16,8 +16,11 @@ FLAT_UNREAD_INPUTS := ahb_htrans[0]
 
 FLAT_ENV = FLAT_BUILD=$(BUILD) FLAT_LEVEL_SLACK="$(FLAT_LEVEL_SLACK)" FLAT_UNREAD_INPUTS="$(FLAT_UNREAD_INPUTS)"
 
+# The hand-off's parasitics, which carry the kit's via resistance as sign-off's do.
+FLAT_SPEFS := $(foreach level,eqam_part eqam_top,$(foreach corner,$(FLAT_CORNERS),$(BUILD)/handoff/$(level)/$(level)_$(corner).spef))
+
 # every mode and corner, and the table of their worst slacks
-flat-timing:
+flat-timing: $(FLAT_SPEFS)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
@@ -39,7 +42,7 @@ flat-timing:
 	exit $$status
 
 # insertion delay and skew at each corner, in the functional mode
-clock-report:
+clock-report: $(FLAT_SPEFS)
 	@status=0; \
 	for corner in $(FLAT_CLOCK_CORNERS); do \
 	    out=$(FLAT_DIR)/clocks/$$corner; mkdir -p $$out; rm -f $$out/verdict.txt $$out/clocks.txt; \
@@ -52,8 +55,8 @@ clock-report:
 
 # The flat check must fail on a core clock cut to 4 ns and on a partition without its SPEF.
 FLAT_SELFTEST_DIR := $(FLAT_DIR)/selftest
-flat-timing-selftest:
-	@rm -rf $(FLAT_SELFTEST_DIR); mkdir -p $(FLAT_SELFTEST_DIR)/build/eqam_part/layout
+flat-timing-selftest: $(FLAT_SPEFS)
+	@rm -rf $(FLAT_SELFTEST_DIR); mkdir -p $(FLAT_SELFTEST_DIR)/build/eqam_part/layout $(FLAT_SELFTEST_DIR)/build/handoff
 	@if $(FLAT_ENV) FLAT_CORE_PERIOD=4 FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_OUT=$(FLAT_SELFTEST_DIR)/period \
 	        $(call TIME_SCRIPT,scripts/flat_timing.tcl) > $(FLAT_SELFTEST_DIR)/period.log 2>&1; then \
 	    echo "flat-timing-selftest: a 4 ns core clock passed"; exit 1; fi; \
@@ -61,11 +64,12 @@ flat-timing-selftest:
 	    echo "flat-timing-selftest: a 4 ns core clock failed for another reason"; cat $(FLAT_SELFTEST_DIR)/period.log; exit 1; }; \
 	head -1 $(FLAT_SELFTEST_DIR)/period/verdict.txt
 	@ln -s $(abspath $(BUILD))/tech $(abspath $(BUILD))/eqam_top $(FLAT_SELFTEST_DIR)/build/
+	@ln -s $(abspath $(BUILD))/handoff/eqam_top $(FLAT_SELFTEST_DIR)/build/handoff/
 	@ln -s $(abspath $(BUILD))/eqam_part/layout/6_final.v $(FLAT_SELFTEST_DIR)/build/eqam_part/layout/
 	@if FLAT_BUILD=$(FLAT_SELFTEST_DIR)/build FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_OUT=$(FLAT_SELFTEST_DIR)/spef \
 	        $(call TIME_SCRIPT,scripts/flat_timing.tcl) > $(FLAT_SELFTEST_DIR)/spef.log 2>&1; then \
 	    echo "flat-timing-selftest: a partition without SPEF passed"; exit 1; fi; \
-	grep -q "FAIL (missing input .*eqam_part/layout/extracted_slow_1p08V_125C.spef" $(FLAT_SELFTEST_DIR)/spef/verdict.txt || { \
+	grep -q "FAIL (missing input .*handoff/eqam_part/eqam_part_slow_1p08V_125C.spef" $(FLAT_SELFTEST_DIR)/spef/verdict.txt || { \
 	    echo "flat-timing-selftest: a partition without SPEF failed for another reason"; cat $(FLAT_SELFTEST_DIR)/spef.log; exit 1; }; \
 	head -1 $(FLAT_SELFTEST_DIR)/spef/verdict.txt
 	@echo "flat-timing-selftest: both bad inputs failed as expected"

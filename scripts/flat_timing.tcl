@@ -43,8 +43,8 @@ if {$corner ni $tech_corners} {
 }
 set partition_netlist $build/eqam_part/layout/6_final.v
 set top_netlist $build/eqam_top/layout/6_final.v
-set partition_spef $build/eqam_part/layout/extracted_$corner.spef
-set top_spef $build/eqam_top/layout/extracted_$corner.spef
+set partition_spef $build/handoff/eqam_part/eqam_part_$corner.spef
+set top_spef $build/handoff/eqam_top/eqam_top_$corner.spef
 set sdc constraints/eqam_top.sdc
 foreach file [concat $libs($corner) $partition_netlist $top_netlist $partition_spef $top_spef $sdc] {
     if {![file readable $file]} {
