@@ -30,7 +30,7 @@ BENCH_RUNS := \
 BENCH_PERIOD_NS ?= 9.523
 BENCH_4STATE_RUN ?= +test=registers
 
-.PHONY: vectors bench bench-build bench-4state
+.PHONY: vectors bench bench-build bench-4state bench-part
 
 vectors:
 	$(PYTHON) tb/gen_vectors.py --out tb/vectors
@@ -74,3 +74,29 @@ bench: $(BENCH_BIN)
 # one run in the four-state simulator
 bench-4state: $(BENCH_DIR)/files.f
 	$(call SIMULATE,$(BENCH_DIR)/files.f,eqam_tb,1,$(BENCH_4STATE_RUN) +period_ns=$(BENCH_PERIOD_NS))
+
+# Partition testbench: the reset pin in test mode and in functional mode, in the simulator. It takes
+# the partition's sources from its design file, as sign-off does.
+PART_BENCH_DIR := $(BUILD)/tb_part
+PART_BENCH_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/eqam_part.json"))["files"]))')
+PART_BENCH_RUNS := +seed=1 +seed=2
+
+$(PART_BENCH_DIR)/files.f: FORCE
+	@mkdir -p $(PART_BENCH_DIR)
+	@{ echo "+define+FUNCTIONAL"; printf '%s\n' $(PART_BENCH_RTL) $(BENCH_MODELS) tb/eqam_part_tb.sv; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+bench-part: $(PART_BENCH_DIR)/files.f
+	@mkdir -p $(PART_BENCH_DIR)/logs
+	@failed=0; \
+	for run in $(PART_BENCH_RUNS); do \
+	    log=$(PART_BENCH_DIR)/logs/$$(echo $$run | sed 's/^+//; s/=/-/g').log; \
+	    $(call SIMULATE,$(PART_BENCH_DIR)/files.f,eqam_part_tb,1,$$run +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	        echo "$$run PASS"; \
+	    else \
+	        echo "$$run FAIL (exit $$status, $$log)"; grep -i -m 5 error $$log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0
