@@ -47,3 +47,9 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stages"]
 reason = "the top's core reset reaches the partition asynchronously and is released here by a two-flop reset synchronizer"
+
+# reset pin of the partition in test mode and in functional mode
+[[extra_bench]]
+top = "eqam_part_tb"
+files = ["tb/eqam_part_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
