@@ -16,16 +16,16 @@ eqam_part,timed_endpoints,17755
 eqam_part,wire_length_um,944028
 eqam_top,bench_latency_constant_symbols,9.214
 eqam_top,bench_rs_cycles_per_symbol,3.0004
-eqam_top,cell_area_um2,361799
+eqam_top,cell_area_um2,363900
 eqam_top,core_area_um2,7.44556e+06
 eqam_top,die_area_um2,7.44556e+06
-eqam_top,excepted_endpoints,10833
+eqam_top,excepted_endpoints,10841
 eqam_top,exceptions,11
-eqam_top,hold_slack_ns,0.094156
+eqam_top,hold_slack_ns,0.086243
 eqam_top,max_delays_ns,29.523
 eqam_top,period_ns,9.523
-eqam_top,power_mw,76.8583
-eqam_top,setup_slack_ns,2.05777
+eqam_top,power_mw,77.2208
+eqam_top,setup_slack_ns,2.11768
 eqam_top,synth_cells,12611
-eqam_top,timed_endpoints,20890
-eqam_top,wire_length_um,1.30266e+06
+eqam_top,timed_endpoints,20894
+eqam_top,wire_length_um,1.30644e+06
