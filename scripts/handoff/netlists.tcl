@@ -3,6 +3,7 @@
 set_thread_count $::env(LAYOUT_THREADS)
 set design $::env(DESIGN)
 set out $::env(HANDOFF_OUT)
+file mkdir $out
 read_db $::env(HANDOFF_DB)
 
 # physical-only cells

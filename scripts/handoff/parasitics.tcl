@@ -6,12 +6,14 @@ source flow/common/cut_resistance.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 set design $::env(DESIGN)
 set out $::env(HANDOFF_OUT)
+file mkdir $out
 read_db $::env(HANDOFF_DB)
 
 # via resistance, as sign-off extracts
 restore_cut_resistances $tech_lef
 
 extract_parasitics -ext_model_file $rcx_rules
+file mkdir $::env(HANDOFF_WORK)
 set nominal $::env(HANDOFF_WORK)/extracted.spef
 write_spef $nominal
 
