@@ -7,9 +7,9 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 FLAT_CLOCK_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 
-# worst setup and hold of each level over its modes and corners, from the whole sign-off runs of
-# runs/2026-12-25-first-route.rst; a flat class below them is marked in the summary
-FLAT_LEVEL_SLACK := eqam_part {1.005 0.091} eqam_top {2.058 0.094}
+# worst setup and hold of each level over its modes and corners, as runs/signoff.csv records them;
+# a flat class below them is marked in the summary
+FLAT_LEVEL_SLACK := eqam_part {1.005 0.091} eqam_top {2.118 0.086}
 
 # inputs that the design never reads, so they end untimed; the same as the top's sign-off allows
 FLAT_UNREAD_INPUTS := ahb_htrans[0]
