@@ -139,8 +139,11 @@ $(HANDOFF_DIR)/readback.txt: $(foreach run,$(HANDOFF_RUNS),$(run)/project.txt $(
 $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_FILES) $(HANDOFF_WORK)/summary.stamp
 	@$(PYTHON) scripts/handoff.py manifest --out $@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))
 
+# make signoff checks the build for the withdrawn SRAM before the hand-off exists, so the hand-off
+# checks its own folder once it is complete.
 handoff: $(HANDOFF_DIR)/MANIFEST.sha256 $(HANDOFF_DIR)/readback.txt \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/signoff_spef.txt)
+	$(PYTHON) scripts/check_withdrawn.py $(HANDOFF_DIR)
 
 # self-tests
 # $(call handoff_expect,STATUS,TEXT,LOG,COMMAND): the command must exit with STATUS and print TEXT
