@@ -52,7 +52,7 @@ The outline comes from the rule that standard cells fill 52% of the core less th
    * - channel between the rows
      - 185 um
    * - utilization at floorplan, placed
-     - 52.0%, 54.1%
+     - 52.0%, 54.4%
 
 With three banks the south row holds one bank and the context SRAM, so the row no longer sets the width. The context SRAM therefore lies flat in the south row with its pins facing north, which the plan gave as its fallback. The upright placement was built and placed on the four-channel netlist and worked, but with three banks it saves no width and keeps the risk of its power grid and pin access. The south-east corner of the partition, about 470 x 336 um beside the context SRAM, holds the output stage.
 
@@ -80,7 +80,7 @@ The four partitions stand in one column, ``u_part0`` at the north, with 30 um pl
    * - partitions
      - x = 300, ``u_part0`` at y = 2,664.18, ``u_part3`` at y = 0
    * - utilization of the strips, placed
-     - 22.8%
+     - 21.8% at floorplan, 23.0% placed
 
 The stream pins and ``core_clk`` sit at the middle of the west edge, so the fan-out to the column is balanced, and the pipelines have the same number of registers to every partition. The AHB pins are at the south end of the west edge, and the 108 symbol outputs on the east edge in channel order from the north.
 

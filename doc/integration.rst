@@ -3,7 +3,34 @@ Alturas-EQAM integration
 
 The encoder bank goes into the chip as one hard block, ``eqam_top``. It holds the four copies of the partition ``eqam_part`` in one column between a west and an east strip of top-level logic, and it carries its own TopMetal2 supply straps, which are also its supply pins. This page gives what the chip needs to place, feed, clock, reset and test the block. The ports, registers and their rules are in :doc:`interface`, and the floorplan of both levels is in :doc:`floorplan`.
 
-Every figure comes from the sign-off of commit 93ee24b or from a run on the same layout, and each table names the run that gave it (see `Runs cited`_). A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout.
+Every figure comes from the runs of release 1.0, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of the release commit, and each table names the check or run that gave it (see `Runs cited`_). A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff/``, one folder for ``eqam_top`` and one for ``eqam_part``, with ``MANIFEST.sha256`` listing every file with its size and SHA-256 sum. The chip needs the top's folder. The partition's folder is there for a flat run or a look inside the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the layout, with the SRAMs' layouts merged in, and at the top with the partition's GDS in each copy
+   * - ``LEVEL.lef``
+     - the abstract: signal pins, VDD and VSS pins on the grid's top layer, and obstructions
+   * - ``LEVEL_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - timing views, each written with only its own corner loaded and from constraints without driving cells
+   * - ``LEVEL.v``
+     - the logical netlist, without supply pins or fill cells (antenna diodes stay, since they have a signal pin)
+   * - ``LEVEL.pg.v``
+     - the netlist with supply connections and the fill cells, as LVS and power analysis read it
+   * - ``LEVEL_CORNER.spef``
+     - parasitics at the three extraction corners (the kit's nominal rules, capacitance scaled by 1.12 at slow and 0.88 at fast), with the technology LEF's via resistance
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as plain SDC, with the port delays' reference registers and every other reference resolved
+
+The written SDC of each mode was read back into a fresh timer session on the logical netlist and SPEF at the slow and fast corners, and gave the worst setup and hold slack of the project's own constraints within 2% of the period (``build/handoff/readback.txt``). The SPEF totals lie 1.4% (top) and 3.5% (partition) above the sign-off's own extraction, which uses another extraction engine on the same rules.
 
 Outline and pins
 ----------------
@@ -145,13 +172,13 @@ Static drop is at most 3% per rail over both levels, shared out as 2% in the par
      - 2%
      - sign-off
    * - ``eqam_top``, estimate
-     - 0.691 mV (0.058%)
-     - 0.925 mV (0.077%)
+     - 0.831 mV (0.069%)
+     - 0.781 mV (0.065%)
      - 1%
      - sign-off
    * - both levels added, estimate
-     - 1.047 mV (0.087%)
-     - 1.309 mV (0.109%)
+     - 1.187 mV (0.099%)
+     - 1.165 mV (0.097%)
      - 3%
      - sign-off
 
@@ -174,8 +201,8 @@ The workload run keeps all 12 channels running with mixed depths, QAM orders and
      - 3.06 mW clock network, 0.90 mW SRAMs, 6.5 uW leakage
      - sign-off
    * - ``eqam_top``, estimate
-     - 76.86 mW
-     - 31.51 mW in the top's own cells (17.85 mW of it in the clock network), 45.35 mW for the four partitions
+     - 77.22 mW
+     - 31.87 mW in the top's own cells (18.23 mW of it in the clock network), 45.35 mW for the four partitions
      - sign-off
 
 Power was not measured on the throughput run, in which every channel runs 256-QAM at 6.047 Msymbol/s.
@@ -194,17 +221,17 @@ Clocks
    * - ``core_clk``
      - 105 MHz (9.523 ns)
      - 25 MHz (40 ns)
-     - 0.51 pF
+     - 0.70 pF
      - the datapath, the SRAMs and the core half of every crossing
    * - ``hclk``
      - 50 MHz (20 ns)
      - 25 MHz (40 ns)
-     - 0.15 pF
+     - 0.10 pF
      - the AHB-Lite slave, the registers and the fabric half of every crossing
 
 The input capacitance is that of the top's Liberty view. The two clocks are asynchronous to each other. Every path between them ends in a two-flop synchronizer or carries data that a request and acknowledge handshake holds still for at least two cycles of the receiving clock (:doc:`spec`, section "Configuration, registers and crossings"). The constraints bound these paths to one core period in both directions and cut hold between the clocks. The top's sign-off found 89 crossing endpoints, each of a listed kind. The bench runs ``hclk`` at 20.001 ns so that its edges drift across the core cycle, and no other ratio of the two clocks was simulated.
 
-Insertion delay from the top's clock pins was measured flat, with every partition's netlist in place, in the functional mode. That run used the flow's own extraction, which makes the top's tree 80 to 95 ps slower at the slow corner than the sign-off's. Each cell gives the earliest and latest sink and, in parentheses, the mean, in ns. The other partition copies are within 28 ps of ``u_part0``.
+Insertion delay from the top's clock pins was measured flat, with every partition's netlist in place, in the functional mode, on the hand-off's parasitics (``make clock-report``). Each cell gives the earliest and latest sink and, in parentheses, the mean, in ns. The other partition copies are within 42 ps of ``u_part0``.
 
 .. list-table::
    :header-rows: 1
@@ -215,32 +242,32 @@ Insertion delay from the top's clock pins was measured flat, with every partitio
      - Fast
      - Run
    * - ``core_clk``, top's 2,611 registers
-     - 2.085 to 2.519 (2.369)
-     - 1.288 to 1.501 (1.414)
-     - 0.807 to 0.914 (0.864)
-     - flat
+     - 2.527 to 2.724 (2.618)
+     - 1.524 to 1.700 (1.615)
+     - 0.953 to 1.108 (1.038)
+     - clock report
    * - ``core_clk``, 2,970 registers of ``u_part0``
-     - 2.810 to 3.025 (2.934)
-     - 1.693 to 1.826 (1.765)
-     - 1.053 to 1.142 (1.103)
-     - flat
+     - 3.076 to 3.293 (3.203)
+     - 1.859 to 1.993 (1.933)
+     - 1.162 to 1.251 (1.212)
+     - clock report
    * - ``core_clk``, all 14,491 registers
-     - 2.085 to 3.025 (2.821)
-     - 1.288 to 1.826 (1.691)
-     - 0.807 to 1.142 (1.049)
-     - flat
+     - 2.527 to 3.335 (3.102)
+     - 1.524 to 2.031 (1.880)
+     - 0.953 to 1.288 (1.184)
+     - clock report
    * - ``core_clk``, 32 SRAM clock pins
-     - 2.070 to 2.175 (2.120)
-     - 1.230 to 1.303 (1.265)
-     - 0.751 to 0.803 (0.777)
-     - flat
+     - 2.345 to 2.475 (2.399)
+     - 1.403 to 1.499 (1.441)
+     - 0.865 to 0.940 (0.894)
+     - clock report
    * - ``hclk``, 594 registers
-     - 0.893 to 0.920 (0.905)
-     - 0.549 to 0.566 (0.557)
-     - 0.350 to 0.360 (0.355)
-     - flat
+     - 0.813 to 0.846 (0.828)
+     - 0.509 to 0.539 (0.525)
+     - 0.338 to 0.366 (0.354)
+     - clock report
 
-The partitions' registers hang about 0.55 ns behind the top's at the slow corner. That offset makes up most of the 0.94 ns spread from the ``core_clk`` pin, and the flat timing run covers the paths across it.
+The partitions' registers hang about 0.59 ns behind the top's at the slow corner. That offset makes up most of the 0.81 ns spread from the ``core_clk`` pin, and flat timing covers the paths across it: the worst hold from the top into a partition is 0.131 ns at the fast corner.
 
 The port budgets count from the mean clock arrival at the block's registers. A chip register that talks to the block gets the full budget when its own clock arrives at that mean, and gains or loses the difference otherwise.
 
@@ -252,19 +279,19 @@ The port budgets count from the mean clock arrival at the block's registers. A c
      - Largest offset of a port register from the mean, slow / typical / fast (ns)
      - Run
    * - ``eqam_top``, ``core_clk``
-     - 2.287 / 1.393 / 0.898
-     - 0.190 / 0.080 / 0.057
+     - 2.492 / 1.545 / 1.000
+     - 0.122 / 0.093 / 0.082
      - sign-off
    * - ``eqam_top``, ``hclk``
-     - 0.877 / 0.550 / 0.360
-     - 0.013 / 0.009 / 0.008
+     - 0.816 / 0.518 / 0.349
+     - 0.016 / 0.015 / 0.015
      - sign-off
    * - ``eqam_part``, ``core_clk``
      - 2.023 / 1.238 / 0.796
      - 0.116 / 0.072 / 0.051
      - sign-off
 
-The sign-off's own skew figure is 0.31 ns at the top, over its own registers, and 0.23 ns in the partition. Clock slew at the sinks is 50 ps at the top and 51 ps in the partition at the typical corner.
+The sign-off's own skew figure is 0.21 ns at the top, over its own registers, and 0.23 ns in the partition. Clock slew at the sinks is 55 ps at the top and 51 ps in the partition at the typical corner.
 
 Resets
 ------
@@ -336,7 +363,7 @@ The budget is the delay outside the block, as set in the constraints and in the 
      - asynchronous
      -
 
-At sign-off the worst input path kept 2.058 ns beyond its budget (``st_chan``) and the worst output 3.731 ns (``sym_stb``), both at the slow corner. Hold at the ports kept 0.094 ns at the inputs and 0.186 ns at the outputs, at the fast corner.
+At sign-off the worst input path kept 2.118 ns beyond its budget (``st_chan``) and the worst output 3.305 ns (``sym_data``), both at the slow corner. Hold at the ports kept 0.086 ns at the inputs (``ahb_hwdata``) and 0.186 ns at the outputs, at the fast corner.
 
 The partition's own pins give the top 60% of the core period (5.714 ns) and keep 40%, with a ``sg13g2_buf_4`` driver and 100 fF of load. Its ``rst_n`` is bounded at 3.809 ns.
 
@@ -392,7 +419,7 @@ In the shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at 
      - 594
      - sign-off
 
-The chain lengths come from the scan shift check that ran on the signed-off build after the sign-off runs, which shifted all 20 chains (15,085 flops) in simulation. The constraints time two modes, func and shift, so capture is not timed as a mode of its own, and no run record covers capture or test patterns.
+The chain lengths come from the scan shift check of the same ``make signoff``, which shifted all 20 chains (15,085 flops) through the placed netlists, where the chains are stitched, in simulation. The constraints time two modes, func and shift, so capture is not timed as a mode of its own, and no run record covers capture or test patterns.
 
 BIST
 ~~~~
@@ -415,8 +442,8 @@ Runs cited
    * - Name in the tables
      - Run
    * - sign-off
-     - The whole sign-off runs of ``eqam_part`` and ``eqam_top`` with ``--record`` on commit 93ee24b, described in :doc:`Whole sign-off of both levels after the bench changes <../runs/2026-12-26-signoff>`, with the views of the layout that they signed off and the project's own checks run on the same build afterwards.
-   * - flat
-     - :doc:`Flat timing of the top with its four partitions <../runs/2026-12-25-flat-timing>` (``make flat-timing clock-report``) on the same layout.
+     - The whole sign-off runs of ``eqam_part`` and ``eqam_top`` in ``make signoff`` on a clean checkout of the release commit, described in :doc:`Closure on fixed outlines and release 1.0 <../runs/2026-12-26-release>`, and the views and hand-off of that build.
+   * - clock report
+     - ``make clock-report`` and ``make flat-timing`` in the same ``make signoff``, on the hand-off's parasitics.
    * - supply
-     - :doc:`Partition supply points and TopMetal2 spacing <../runs/2026-12-25-supply-and-tm2>` on the same layout.
+     - :doc:`Partition supply points and TopMetal2 spacing <../runs/2026-12-25-supply-and-tm2>`, on an earlier top with the same floorplan and supply grid. ``make signoff`` found the supply points of the release's top equal to it and ``make check-tm2`` passed on its GDS.

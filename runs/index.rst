@@ -98,3 +98,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - 0 / 0
      - 0 / 0
      - 315,245 / 361,799
+   * - :doc:`2026-12-26-release`
+     - part / top
+     - ``make signoff``, ``make handoff`` and ``make release`` from a clean checkout, release 1.0
+     - +1.005 / +2.118
+     - 0 / 0
+     - +0.091 / +0.086
+     - 0 / 0
+     - 0 / 0
+     - 315,245 / 363,900
