@@ -77,7 +77,7 @@ Open and known weak
 - No maximum transition is set on clock paths, so the clock-pin slew check does not apply. Clock slew is 51 ps in the partition and 55 ps at the top.
 - SRAM-input hold at the fast corner is 0.091 ns, a little under the 0.1 ns usually given to the kit's SRAMs. The top's worst hold, 0.086 ns, is at an AHB input with a zero minimum input delay.
 - The flow's own slack estimates and repairs see a tenth of the kit's via resistance, which the platform's RC settings leave in the layout database. Views, hand-off, flat timing and sign-off use the kit's values.
-- The router's antenna check misses a partition input's gate area on the layers below where it joins the pin. The diodes cover that by a rule, and the kit's own antenna deck, run by hand on the final top GDS, found nothing, but it is not part of ``make signoff``.
+- The router's antenna check and sign-off's count the gate area that the partition's view gives at Metal5 differently, and the router's missed a fault on a partition input. The diodes cover that by a rule, and the kit's own antenna deck, run by hand on the final top GDS, found nothing, but it is not part of ``make signoff``.
 - The two levels' static drops were solved separately and add (about 0.10%). Dynamic drop and current density were not examined.
 - The sign-off's DRC checked no density rules, and no metal or active fill was drawn. Fill is left to the chip.
 - Capture is not timed as a mode of its own, and no test patterns were generated.

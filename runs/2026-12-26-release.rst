@@ -29,7 +29,7 @@ A sign-off run of that top (``--out build/signoff/top_try``) passed every check 
     FAIL  antenna      0 of 1 items passed, 90 s
             fail nets: 1 nets break an antenna rule: net985 on Metal4 at u_part3/in_chan[1] (ratio 223.65, at most 200.00)
 
-The partition's view gives ``in_chan[1]`` a gate area of 0.18 um2 at Metal5, where the gate joins the pin inside the partition. The router's own antenna check counts that area only from Metal5 up and found nothing, while OpenROAD's ``check_antennas``, which sign-off runs, counts it on every layer: 1 violation on the same DEF. The net carries 1,034 um of top-level wire. The top's ECO stage now puts an ``sg13g2_antennanp`` beside every partition input whose top-level wire could by itself pass 80% of the ratio limit against the pin's gate area on a 0.2 um wide layer, 183 diodes in all, and routes them with the rest of the ECO. OpenROAD's check then found no violation on the DEF.
+The partition's view gives ``in_chan[1]`` a gate area of 0.18 um2 at Metal5, where the gate joins the pin inside the partition. The router's own antenna check found nothing on the DEF of that top, while OpenROAD's ``check_antennas``, which sign-off runs, found this 1 violation on the same DEF. The two count a gate area that the view gives at Metal5 differently against the wire on the layers below it. The net carries 1,034 um of top-level wire. The top's ECO stage now puts an ``sg13g2_antennanp`` beside every partition input whose top-level wire could by itself pass 80% of the ratio limit against the pin's gate area on a 0.2 um wide layer, 183 diodes in all, and routes them with the rest of the ECO. OpenROAD's check then found no violation on the DEF.
 
 GDS merge
 ---------
@@ -57,7 +57,7 @@ The rebuilt top has 4 more timed endpoints and 8 more endpoints under its except
 Hand-off
 --------
 
-A first ``make handoff`` in that clean build stopped because the netlist and parasitics steps wrote into folders that only an earlier hand-off had made. Both now make their folders (commit c97c6c7). The hand-off of the release build wrote 24 files (261.1 MB) in 37 s. Its read-back of the written SDC against the project's own constraints, each in a fresh timer session on the logical netlist and the hand-off SPEF:
+A first ``make handoff`` in that clean build stopped because the netlist and parasitics steps wrote into folders that only an earlier hand-off had made. Both now make their folders (commit c97c6c7). The hand-off of the clean build of 463171f wrote 24 files (261.1 MB) in 37 s. Its read-back of the written SDC against the project's own constraints, each in a fresh timer session on the logical netlist and the hand-off SPEF:
 
 .. code-block:: text
 
@@ -71,9 +71,9 @@ A first ``make handoff`` in that clean build stopped because the netlist and par
     eqam_top  shift slow_1p08V_125C 5.2496    5.2496     0.2905   0.2905    0.0000     0.800     pass
     eqam_top  shift fast_1p32V_m40C 7.6366    7.6366     0.0880   0.0858    0.0111     0.800     pass
 
-The pair differs at the fast corner only, where the written SDC keeps the reference register for the port delays that the slow corner chose, while the project's constraints choose it again. The router's timer reads 0.03 to 0.12 ns below the sign-off's on the same layout, so these slacks are compared with each other only. The hand-off SPEF carries 3.5% (partition) and 1.4% (top) more capacitance in total than the sign-off's own extraction from the same rules, and 0.5% less resistance. On the release build, ``make handoff-sdc-selftest`` saw the comparison fail on a written SDC without its output delays, on one with an 8 ns core clock and on an unfinished report, and ``make handoff-checks-selftest`` saw the view checks fail on a LEF without obstructions, on the supplied netlist given as the logical one and on swapped SPEF corners.
+The pair differs at the fast corner only, where the written SDC keeps the reference register for the port delays that the slow corner chose, while the project's constraints choose it again. The router's timer reads 0.03 to 0.12 ns below the sign-off's on the same layout, so these slacks are compared with each other only. The hand-off SPEF carries 3.5% (partition) and 1.4% (top) more capacitance in total than the sign-off's own extraction from the same rules, and 0.5% less resistance. On that build, ``make handoff-sdc-selftest`` saw the comparison fail on a written SDC without its output delays, on one with an 8 ns core clock and on an unfinished report, and ``make handoff-checks-selftest`` saw the view checks fail on a LEF without obstructions, on the supplied netlist given as the logical one and on swapped SPEF corners.
 
-``make signoff`` runs its withdrawn-macro check before the hand-off exists, so ``make handoff`` now ends with the same check of its own folder (commit 64d3340). Run by hand on the hand-off of the release build, it read all 24 files and found no withdrawn SRAM.
+``make signoff`` runs its withdrawn-macro check before the hand-off exists, so ``make handoff`` now ends with the same check of its own folder (commit 64d3340). In the clean run of that commit it read all 24 files and found no withdrawn SRAM.
 
 Clean runs
 ----------

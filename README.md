@@ -54,7 +54,7 @@ The RTL is frozen at commit 3540dd5, the last change to `rtl/`. At freeze the pa
 - The constraints set no maximum transition on clock paths, so the clock-pin slew check of the plan does not apply. Clock slew is 51 ps in the partition and 55 ps at the top.
 - SRAM-input hold at the fast corner is 0.091 ns, a little under the 0.1 ns that the kit's SRAMs are usually given. The worst hold of the top, 0.086 ns, is at an AHB input with a zero minimum input delay.
 - The platform's RC settings leave the cut layers with a tenth of the kit's via resistance in the layout database, so the flow's own slack estimates and repairs are optimistic by a few tens of picoseconds. The timing views, the hand-off's parasitics, flat timing and sign-off use the kit's values.
-- The router's antenna check does not count a partition input's gate area on the layers below the one where it joins the pin, while sign-off's does. The top's ECO puts a diode at every partition input with enough top-level wire to matter (183), and the kit's own antenna deck, run by hand on the final top GDS, found nothing. That deck is not part of `make signoff` and has not been seen to fail on a bad input.
+- The router's antenna check found no fault on a partition input with a long Metal4 wire, where sign-off's check found one, because they count the gate area that the partition's view gives at Metal5 differently. The top's ECO puts a diode at every partition input with enough top-level wire to matter (183), and the kit's own antenna deck, run by hand on the final top GDS, found nothing. That deck is not part of `make signoff` and has not been seen to fail on a bad input.
 - The partition's drop was solved with ideal supplies at the top's via points, so the two levels' drops add (about 0.10% together) and were never solved together. Dynamic drop and current density were not examined.
 - The sign-off's DRC checked no density rules at either level, and no metal or active fill was drawn. Fill is left to the chip. At the release the DRC left the kit's extra rules out, as the sign-off command does above 10,000 cells.
 - The partition's Liberty view times the top's sign-off, and flat timing on both netlists covers the paths across the boundary. Flat timing is the project's own check.
