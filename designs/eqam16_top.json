@@ -1,0 +1,109 @@
+{
+  "top": "eqam16_top",
+  "files": [
+    "rtl/eqam16/eqam_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/synchronizer.sv",
+    "rtl/ts_checksum.sv",
+    "rtl/rs_step.sv",
+    "rtl/randomizer_step.sv",
+    "rtl/trellis_coder.sv",
+    "rtl/bank_ram.sv",
+    "rtl/ctx_ram.sv",
+    "rtl/part_bist_slave.sv",
+    "rtl/part_timeline.sv",
+    "rtl/part_ingress.sv",
+    "rtl/part_encoder.sv",
+    "rtl/part_output.sv",
+    "rtl/eqam_part.sv",
+    "rtl/top_channel.sv",
+    "rtl/top_ingress.sv",
+    "rtl/top_strip.sv",
+    "rtl/top_crossing.sv",
+    "rtl/top_status.sv",
+    "rtl/ahb_crossing.sv",
+    "rtl/ahb_slave.sv",
+    "rtl/bist_sequencer.sv",
+    "rtl/eqam16/eqam16_part.sv",
+    "rtl/eqam16/eqam16_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 9.523,
+      "target_ns": 9.523
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "eqam_tb",
+    "files": [
+      "tb/tb_pkg.sv",
+      "tb/tb_ahb_master.sv",
+      "tb/tb_stream_mux.sv",
+      "tb/tb_symbol_check.sv",
+      "tb/eqam_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=throughput",
+      "+test=aligned",
+      "+test=late",
+      "+test=errors",
+      "+test=races",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_crossing",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2 +sram_stuck=63"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/eqam_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "eqam16_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "mk/layout.mk",
+    "sdc": [
+      "constraints/eqam16_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_latency_constant_symbols",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ITU-T J.83 (12/2007) Annex B"
+    ]
+  }
+}
