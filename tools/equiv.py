@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 TOOLS = Path(__file__).resolve().parent
-CLOCKS = {"eqam_part": ["core_clk"], "eqam_top": ["core_clk", "hclk"]}
+CLOCKS = {"eqam_part": ["core_clk"], "eqam_top": ["core_clk", "hclk"], "eqam16_part": ["core_clk"], "eqam16_top": ["core_clk", "hclk"]}
 LOOSE_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
 
 
@@ -73,8 +73,8 @@ def main():
     # reference
     command = ["gatesyn", "ref", "--top", args.level, "-o", "in/ref.v", "--findings", "in/ref.found"]
     command += [word for library in libraries for word in ("--lib", library)]
-    if args.level == "eqam_top":
-        command += ["--blackbox", "eqam_part"]
+    if args.level.endswith("_top"):
+        command += ["--blackbox", args.level.replace("_top", "_part")]
     if args.scan_inserted:
         command += ["--remove-port", "scan_out"]
     command += sources(args.rtl)

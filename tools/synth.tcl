@@ -35,8 +35,8 @@ set package [lsearch -inline $sources */eqam_pkg.sv]
 if {$package ne ""} {
     set sources [linsert [lsearch -all -inline -not $sources $package] 0 $package]
 }
-if {$level eq "eqam_top" && $option(-part_lib) eq ""} {
-    read_rtl -top eqam_top -blackbox eqam_part {*}$sources
+if {[string match *_top $level] && $option(-part_lib) eq ""} {
+    read_rtl -top $level -blackbox [string map {_top _part} $level] {*}$sources
 } else {
     read_rtl -top $level {*}$sources
 }
