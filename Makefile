@@ -3,11 +3,22 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
-.PHONY: help all tech synth sdc-check equiv layout signoff release ci check-withdrawn FORCE
+.PHONY: help all tech synth sdc-check equiv layout signoff signoff-set release ci check-withdrawn FORCE
 
 BUILD := build
 TECH_DIR := $(BUILD)/tech
 PYTHON ?= python3
+
+# build set
+# eqam is release 1.0 (three channels a partition), eqam16 the sixteen-channel derivative. The levels
+# take the set's name, and outputs that belong to no level go to SET_DIR.
+SET ?= eqam
+ifeq ($(filter $(SET),eqam eqam16),)
+$(error SET must be eqam or eqam16, not $(SET))
+endif
+PART := $(SET)_part
+TOP := $(SET)_top
+SET_DIR := $(if $(filter eqam,$(SET)),$(BUILD),$(BUILD)/$(SET))
 
 # stage stamps
 # A stage depends on a stamp that holds the hash of its inputs' contents and its options. The stamp
@@ -65,17 +76,23 @@ ci:
 # stops the run before the partition is signed off.
 SIGNOFF_JOBS ?= 12
 
-signoff: all
+# Both sets: release 1.0, its layout compared with the release's, then the derivative.
+signoff:
+	$(MAKE) SET=eqam signoff-set
+	$(MAKE) SET=eqam check-release
+	$(MAKE) SET=eqam16 signoff-set
+
+signoff-set: all
 	$(MAKE) check-supply-points
-	signoff run signoff/eqam_part.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/eqam_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(PART).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
 	$(MAKE) $(SIGNOFF_SCRIPTS)
 
 # the release bars, on the build that make signoff has signed off
 release:
 	$(MAKE) check-supply-points
-	signoff run signoff/eqam_part.toml -j $(SIGNOFF_JOBS) --release
-	signoff run signoff/eqam_top.toml -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/$(PART).toml -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --release
 
 help:
 	@echo "make all                rebuild every result from the committed files"

@@ -8,29 +8,29 @@ LAYOUT_TECH := $(TECH_DIR)/tech.tcl
 LAYOUT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PNR = $(if $(ROUTER_EXE),$(ROUTER_EXE) -exit,$(error ROUTER_EXE is not set: tools/tools.mk names the router))
 
-PART_NETLIST ?= $(BUILD)/eqam_part/synth/eqam_part.v
-PART_SDC ?= constraints/eqam_part.sdc
-PART_LAYOUT := $(BUILD)/eqam_part/layout
-TOP_NETLIST ?= $(BUILD)/eqam_top/synth/eqam_top.v
-TOP_SDC ?= constraints/eqam_top.sdc
-TOP_LAYOUT := $(BUILD)/eqam_top/layout
+PART_NETLIST ?= $(BUILD)/$(PART)/synth/$(PART).v
+PART_SDC ?= constraints/$(PART).sdc
+PART_LAYOUT := $(BUILD)/$(PART)/layout
+TOP_NETLIST ?= $(BUILD)/$(TOP)/synth/$(TOP).v
+TOP_SDC ?= constraints/$(TOP).sdc
+TOP_LAYOUT := $(BUILD)/$(TOP)/layout
 
 # what synthesis, equivalence and the early sign-off read from the partition's layout
 PART_PLACED_NETLIST := $(PART_LAYOUT)/2_place.v
 PART_EARLY_INPUT := $(PART_LAYOUT)/2_place.def
-PART_VIEW_LIB ?= $(PART_LAYOUT)/eqam_part_slow_1p08V_125C.lib
+PART_VIEW_LIB ?= $(PART_LAYOUT)/$(PART)_slow_1p08V_125C.lib
 
 LAYOUT_COMMON := flow/common/read_design.tcl flow/common/floorplan.tcl flow/common/scan.tcl flow/common/reports.tcl $(LAYOUT_HOOKS)
 LAYOUT_TIMED := flow/common/read_design.tcl flow/common/reports.tcl flow/common/repair.tcl $(LAYOUT_HOOKS)
-PART_VIEWS := $(PART_LAYOUT)/eqam_part.lef $(foreach corner,$(LAYOUT_CORNERS),$(PART_LAYOUT)/eqam_part_$(corner).lib)
-TOP_VIEWS := $(TOP_LAYOUT)/eqam_top.lef $(foreach corner,$(LAYOUT_CORNERS),$(TOP_LAYOUT)/eqam_top_$(corner).lib)
-PART_LIBS := $(foreach corner,$(LAYOUT_CORNERS),$(PART_LAYOUT)/eqam_part_$(corner).lib)
+PART_VIEWS := $(PART_LAYOUT)/$(PART).lef $(foreach corner,$(LAYOUT_CORNERS),$(PART_LAYOUT)/$(PART)_$(corner).lib)
+TOP_VIEWS := $(TOP_LAYOUT)/$(TOP).lef $(foreach corner,$(LAYOUT_CORNERS),$(TOP_LAYOUT)/$(TOP)_$(corner).lib)
+PART_LIBS := $(foreach corner,$(LAYOUT_CORNERS),$(PART_LAYOUT)/$(PART)_$(corner).lib)
 
-PART_ENV = DESIGN=eqam_part LAYOUT_DIR=$(PART_LAYOUT) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) \
+PART_ENV = DESIGN=$(PART) LAYOUT_DIR=$(PART_LAYOUT) NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) \
   TECH_TCL=$(LAYOUT_TECH) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) BLOCK_LEFS= BLOCK_LIBS= START_DB=
-TOP_ENV = DESIGN=eqam_top LAYOUT_DIR=$(TOP_LAYOUT) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+TOP_ENV = DESIGN=$(TOP) LAYOUT_DIR=$(TOP_LAYOUT) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
   TECH_TCL=$(LAYOUT_TECH) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) START_DB= \
-  BLOCK_LEFS=$(PART_LAYOUT)/eqam_part.lef BLOCK_LIBS="$(PART_LIBS)"
+  BLOCK_LEFS=$(PART_LAYOUT)/$(PART).lef BLOCK_LIBS="$(PART_LIBS)"
 
 # Each stage depends on a stamp of its inputs' hashes (content_stamp), so it runs again when what
 # it reads changes, not when a file is touched.
@@ -76,36 +76,36 @@ endef
 
 # partition
 PART_FLOORPLAN_INPUTS := $(PART_NETLIST) $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) \
-  flow/eqam_part/floorplan.tcl flow/eqam_part/pdn.tcl
-PART_PLACE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) flow/eqam_part/place.tcl
-PART_CTS_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/clock.tcl flow/eqam_part/cts.tcl
-PART_GROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/eqam_part/groute.tcl
-PART_ROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/eqam_part/route.tcl
-PART_ECO_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/eco.tcl flow/eqam_part/eco.tcl
+  flow/$(PART)/floorplan.tcl flow/$(PART)/pdn.tcl
+PART_PLACE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) flow/$(PART)/place.tcl
+PART_CTS_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/clock.tcl flow/$(PART)/cts.tcl
+PART_GROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/$(PART)/groute.tcl
+PART_ROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/$(PART)/route.tcl
+PART_ECO_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/eco.tcl flow/$(PART)/eco.tcl
 PART_VIEW_INPUTS := $(PART_SDC) $(LAYOUT_TECH) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/abstract.tcl
 
 $(PART_LAYOUT)/1_floorplan.stamp: $(PART_FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$@,$(PART_FLOORPLAN_INPUTS),$(LAYOUT_WORDS))
 
 $(PART_LAYOUT)/1_floorplan.odb $(PART_LAYOUT)/1_floorplan.def &: $(PART_LAYOUT)/1_floorplan.stamp
-	$(call layout_run,$(PART_ENV),flow/eqam_part/floorplan.tcl,$(PART_LAYOUT)/1_floorplan.log)
+	$(call layout_run,$(PART_ENV),flow/$(PART)/floorplan.tcl,$(PART_LAYOUT)/1_floorplan.log)
 
 $(PART_LAYOUT)/2_place.stamp: $(PART_PLACE_INPUTS) FORCE
 	$(call content_stamp,$@,$(PART_PLACE_INPUTS),$(LAYOUT_WORDS))
 
 $(PART_LAYOUT)/2_place.odb $(PART_LAYOUT)/2_place.def $(PART_LAYOUT)/2_place.v &: $(PART_LAYOUT)/2_place.stamp $(PART_LAYOUT)/1_floorplan.odb
-	$(call layout_run,$(PART_ENV) START_DB=$(PART_LAYOUT)/1_floorplan.odb,flow/eqam_part/place.tcl,$(PART_LAYOUT)/2_place.log)
+	$(call layout_run,$(PART_ENV) START_DB=$(PART_LAYOUT)/1_floorplan.odb,flow/$(PART)/place.tcl,$(PART_LAYOUT)/2_place.log)
 
-$(eval $(call layout_stage,$(PART_LAYOUT),3_cts,2_place,$(PART_CTS_INPUTS),$(PART_ENV),flow/eqam_part/cts.tcl))
-$(eval $(call layout_stage,$(PART_LAYOUT),4_groute,3_cts,$(PART_GROUTE_INPUTS),$(PART_ENV),flow/eqam_part/groute.tcl))
-$(eval $(call layout_stage,$(PART_LAYOUT),5_route,4_groute,$(PART_ROUTE_INPUTS),$(PART_ENV),flow/eqam_part/route.tcl))
-$(eval $(call layout_stage,$(PART_LAYOUT),6_final,5_route,$(PART_ECO_INPUTS),$(PART_ENV),flow/eqam_part/eco.tcl))
+$(eval $(call layout_stage,$(PART_LAYOUT),3_cts,2_place,$(PART_CTS_INPUTS),$(PART_ENV),flow/$(PART)/cts.tcl))
+$(eval $(call layout_stage,$(PART_LAYOUT),4_groute,3_cts,$(PART_GROUTE_INPUTS),$(PART_ENV),flow/$(PART)/groute.tcl))
+$(eval $(call layout_stage,$(PART_LAYOUT),5_route,4_groute,$(PART_ROUTE_INPUTS),$(PART_ENV),flow/$(PART)/route.tcl))
+$(eval $(call layout_stage,$(PART_LAYOUT),6_final,5_route,$(PART_ECO_INPUTS),$(PART_ENV),flow/$(PART)/eco.tcl))
 
 $(PART_LAYOUT)/gds.stamp: $(PART_LAYOUT)/6_final.def FORCE
 	$(call content_stamp,$@,$(PART_LAYOUT)/6_final.def flow/common/gds.py,$(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES))
 
 $(PART_LAYOUT)/6_final.gds: $(PART_LAYOUT)/gds.stamp
-	$(call stream_gds,$(PART_LAYOUT),eqam_part,,)
+	$(call stream_gds,$(PART_LAYOUT),$(PART),,)
 
 $(PART_LAYOUT)/views.stamp: $(PART_VIEW_INPUTS) FORCE
 	$(call content_stamp,$@,$(PART_VIEW_INPUTS),$(LAYOUT_WORDS))
@@ -119,36 +119,36 @@ eco-part: $(PART_LAYOUT)/6_final.def
 
 # top, on the views of the routed partition
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) \
-  flow/eqam_top/floorplan.tcl flow/eqam_top/pdn.tcl
-TOP_PLACE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) flow/eqam_top/place.tcl
-TOP_CTS_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/clock.tcl flow/eqam_top/cts.tcl
-TOP_GROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/eqam_top/groute.tcl
-TOP_ROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/eqam_top/route.tcl
-TOP_ECO_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/eco.tcl flow/common/pin_diodes.tcl flow/eqam_top/eco.tcl
+  flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl
+TOP_PLACE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) flow/$(TOP)/place.tcl
+TOP_CTS_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/clock.tcl flow/$(TOP)/cts.tcl
+TOP_GROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/$(TOP)/groute.tcl
+TOP_ROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/$(TOP)/route.tcl
+TOP_ECO_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/eco.tcl flow/common/pin_diodes.tcl flow/$(TOP)/eco.tcl
 TOP_VIEW_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(PART_VIEWS) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/abstract.tcl
 
 $(TOP_LAYOUT)/1_floorplan.stamp: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(LAYOUT_WORDS))
 
 $(TOP_LAYOUT)/1_floorplan.odb $(TOP_LAYOUT)/1_floorplan.def &: $(TOP_LAYOUT)/1_floorplan.stamp
-	$(call layout_run,$(TOP_ENV),flow/eqam_top/floorplan.tcl,$(TOP_LAYOUT)/1_floorplan.log)
+	$(call layout_run,$(TOP_ENV),flow/$(TOP)/floorplan.tcl,$(TOP_LAYOUT)/1_floorplan.log)
 
 $(TOP_LAYOUT)/2_place.stamp: $(TOP_PLACE_INPUTS) FORCE
 	$(call content_stamp,$@,$(TOP_PLACE_INPUTS),$(LAYOUT_WORDS))
 
 $(TOP_LAYOUT)/2_place.odb $(TOP_LAYOUT)/2_place.def $(TOP_LAYOUT)/2_place.v &: $(TOP_LAYOUT)/2_place.stamp $(TOP_LAYOUT)/1_floorplan.odb
-	$(call layout_run,$(TOP_ENV) START_DB=$(TOP_LAYOUT)/1_floorplan.odb,flow/eqam_top/place.tcl,$(TOP_LAYOUT)/2_place.log)
+	$(call layout_run,$(TOP_ENV) START_DB=$(TOP_LAYOUT)/1_floorplan.odb,flow/$(TOP)/place.tcl,$(TOP_LAYOUT)/2_place.log)
 
-$(eval $(call layout_stage,$(TOP_LAYOUT),3_cts,2_place,$(TOP_CTS_INPUTS),$(TOP_ENV),flow/eqam_top/cts.tcl))
-$(eval $(call layout_stage,$(TOP_LAYOUT),4_groute,3_cts,$(TOP_GROUTE_INPUTS),$(TOP_ENV),flow/eqam_top/groute.tcl))
-$(eval $(call layout_stage,$(TOP_LAYOUT),5_route,4_groute,$(TOP_ROUTE_INPUTS),$(TOP_ENV),flow/eqam_top/route.tcl))
-$(eval $(call layout_stage,$(TOP_LAYOUT),6_final,5_route,$(TOP_ECO_INPUTS),$(TOP_ENV),flow/eqam_top/eco.tcl))
+$(eval $(call layout_stage,$(TOP_LAYOUT),3_cts,2_place,$(TOP_CTS_INPUTS),$(TOP_ENV),flow/$(TOP)/cts.tcl))
+$(eval $(call layout_stage,$(TOP_LAYOUT),4_groute,3_cts,$(TOP_GROUTE_INPUTS),$(TOP_ENV),flow/$(TOP)/groute.tcl))
+$(eval $(call layout_stage,$(TOP_LAYOUT),5_route,4_groute,$(TOP_ROUTE_INPUTS),$(TOP_ENV),flow/$(TOP)/route.tcl))
+$(eval $(call layout_stage,$(TOP_LAYOUT),6_final,5_route,$(TOP_ECO_INPUTS),$(TOP_ENV),flow/$(TOP)/eco.tcl))
 
 $(TOP_LAYOUT)/gds.stamp: $(TOP_LAYOUT)/6_final.def $(PART_LAYOUT)/6_final.gds FORCE
-	$(call content_stamp,$@,$(TOP_LAYOUT)/6_final.def $(PART_LAYOUT)/6_final.gds $(PART_LAYOUT)/eqam_part.lef flow/common/gds.py,$(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES))
+	$(call content_stamp,$@,$(TOP_LAYOUT)/6_final.def $(PART_LAYOUT)/6_final.gds $(PART_LAYOUT)/$(PART).lef flow/common/gds.py,$(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES))
 
 $(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/gds.stamp
-	$(call stream_gds,$(TOP_LAYOUT),eqam_top,$(PART_LAYOUT)/eqam_part.lef,$(PART_LAYOUT)/6_final.gds)
+	$(call stream_gds,$(TOP_LAYOUT),$(TOP),$(PART_LAYOUT)/$(PART).lef,$(PART_LAYOUT)/6_final.gds)
 
 $(TOP_LAYOUT)/views.stamp: $(TOP_VIEW_INPUTS) FORCE
 	$(call content_stamp,$@,$(TOP_VIEW_INPUTS),$(LAYOUT_WORDS))
@@ -162,10 +162,10 @@ eco-top: $(TOP_LAYOUT)/6_final.def
 
 # floorplan and scan targets
 check-floorplan-part: $(PART_LAYOUT)/2_place.def
-	$(PYTHON) scripts/check_floorplan.py eqam_part $(PART_LAYOUT) --lefs $(TECH_DIR)/lef.list
+	$(PYTHON) scripts/check_floorplan.py $(PART) $(PART_LAYOUT) --lefs $(TECH_DIR)/lef.list
 
 check-floorplan-top: $(TOP_LAYOUT)/2_place.def
-	$(PYTHON) scripts/check_floorplan.py eqam_top $(TOP_LAYOUT) --lefs $(TECH_DIR)/lef.list --lef $(PART_LAYOUT)/eqam_part.lef
+	$(PYTHON) scripts/check_floorplan.py $(TOP) $(TOP_LAYOUT) --lefs $(TECH_DIR)/lef.list --lef $(PART_LAYOUT)/$(PART).lef
 
 # CI: the partition from its netlist through global placement, its DEF for the early sign-off
 # run and its netlist for the equivalence check
@@ -174,9 +174,9 @@ ci-place-part: $(PART_LAYOUT)/2_place.def $(PART_LAYOUT)/2_place.v
 # pictures for the documents, made on request only
 layout-pictures: $(PART_LAYOUT)/6_final.def $(TOP_LAYOUT)/6_final.def
 	QT_QPA_PLATFORM=offscreen TECH_TCL=$(LAYOUT_TECH) DEF=$(PART_LAYOUT)/6_final.def BLOCK_LEFS= \
-	  IMAGE=doc/images/eqam_part_routed.png $(LAYOUT_VIEWER) -exit -no_splash flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen TECH_TCL=$(LAYOUT_TECH) DEF=$(TOP_LAYOUT)/6_final.def BLOCK_LEFS=$(PART_LAYOUT)/eqam_part.lef \
-	  IMAGE=doc/images/eqam_top_routed.png $(LAYOUT_VIEWER) -exit -no_splash flow/common/picture.tcl
+	  IMAGE=doc/images/$(PART)_routed.png $(LAYOUT_VIEWER) -exit -no_splash flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_TCL=$(LAYOUT_TECH) DEF=$(TOP_LAYOUT)/6_final.def BLOCK_LEFS=$(PART_LAYOUT)/$(PART).lef \
+	  IMAGE=doc/images/$(TOP)_routed.png $(LAYOUT_VIEWER) -exit -no_splash flow/common/picture.tcl
 
 # equivalence of each level's final netlist with the RTL, with the scan outputs taken off both sides
 .PHONY: equiv-part-final equiv-top-final
@@ -188,21 +188,21 @@ $(PART_LAYOUT)/equiv/final.sha256: $(PART_LAYOUT)/6_final.def FORCE
 	$(call content_stamp,$@,$(RTL_FILES) $(EQUIV_SCRIPTS) $(LIB_SLOW) $(PART_LAYOUT)/6_final.v,$(EQUIV_VERSION))
 
 $(PART_LAYOUT)/equiv/final.pass: $(PART_LAYOUT)/equiv/final.sha256
-	$(call PROVE,eqam_part,$(PART_LAYOUT)/6_final.v,$(PART_LAYOUT)/equiv/final,$(BUILD)/eqam_part/synth/stages,--scan-inserted)
+	$(call PROVE,$(PART),$(PART_LAYOUT)/6_final.v,$(PART_LAYOUT)/equiv/final,$(BUILD)/$(PART)/synth/stages,--scan-inserted)
 	@touch $@
 
 $(TOP_LAYOUT)/equiv/final.sha256: $(TOP_LAYOUT)/6_final.def FORCE
 	$(call content_stamp,$@,$(RTL_FILES) $(EQUIV_SCRIPTS) $(LIB_SLOW) $(TOP_LAYOUT)/6_final.v,$(EQUIV_VERSION))
 
 $(TOP_LAYOUT)/equiv/final.pass: $(TOP_LAYOUT)/equiv/final.sha256
-	$(call PROVE,eqam_top,$(TOP_LAYOUT)/6_final.v,$(TOP_LAYOUT)/equiv/final,$(BUILD)/eqam_top/synth/stages,--scan-inserted)
+	$(call PROVE,$(TOP),$(TOP_LAYOUT)/6_final.v,$(TOP_LAYOUT)/equiv/final,$(BUILD)/$(TOP)/synth/stages,--scan-inserted)
 	@touch $@
 
 # Fixed outlines: each floorplan must stop on a netlist that has outgrown its outline. The grown
 # netlists carry unconnected flops, about 45,000 um2 more than the partition's margin and 450,000
 # more than the top's.
 .PHONY: check-outline-selftest check-outline-selftest-part check-outline-selftest-top
-OUTLINE_TEST := $(BUILD)/checks/outline
+OUTLINE_TEST := $(SET_DIR)/checks/outline
 
 # $(call outline_selftest,LEVEL,NETLIST,COUNT,ENVIRONMENT,SCRIPT)
 define outline_selftest
@@ -217,10 +217,10 @@ define outline_selftest
 endef
 
 check-outline-selftest-part: $(PART_NETLIST) $(LAYOUT_TECH)
-	$(call outline_selftest,eqam_part,$(PART_NETLIST),1000,$(PART_ENV),flow/eqam_part/floorplan.tcl)
+	$(call outline_selftest,$(PART),$(PART_NETLIST),1000,$(PART_ENV),flow/$(PART)/floorplan.tcl)
 
 check-outline-selftest-top: $(TOP_NETLIST) $(LAYOUT_TECH) $(PART_VIEWS)
-	$(call outline_selftest,eqam_top,$(TOP_NETLIST),10000,$(TOP_ENV),flow/eqam_top/floorplan.tcl)
+	$(call outline_selftest,$(TOP),$(TOP_NETLIST),10000,$(TOP_ENV),flow/$(TOP)/floorplan.tcl)
 
 check-outline-selftest: check-outline-selftest-part check-outline-selftest-top
 

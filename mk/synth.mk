@@ -2,13 +2,31 @@
 
 .PHONY: synth-part synth-top sdc-check-part sdc-check-top equiv-part equiv-top equiv-part-placed early-part early-top
 
-PART_SYNTH := $(BUILD)/eqam_part/synth
-TOP_SYNTH := $(BUILD)/eqam_top/synth
-PART_EQUIV := $(BUILD)/eqam_part/equiv
-TOP_EQUIV := $(BUILD)/eqam_top/equiv
+PART_SYNTH := $(BUILD)/$(PART)/synth
+TOP_SYNTH := $(BUILD)/$(TOP)/synth
+PART_EQUIV := $(BUILD)/$(PART)/equiv
+TOP_EQUIV := $(BUILD)/$(TOP)/equiv
 
+# RTL of the set
+# The derivative takes the shared files with its own package and levels, gathered by links in one
+# folder, because synthesis and equivalence read a folder.
+ifeq ($(SET),eqam)
 RTL_DIR ?= rtl
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
+else
+RTL_DIR := $(SET_DIR)/rtl
+RTL_SOURCES := $(filter-out rtl/eqam_pkg.sv rtl/eqam_top.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/$(SET)/*.sv)
+RTL_FILES := $(sort $(addprefix $(RTL_DIR)/,$(notdir $(RTL_SOURCES))))
+
+$(RTL_DIR)/sources.sha256: FORCE
+	$(call content_stamp,$@,$(RTL_SOURCES),)
+
+$(RTL_FILES) &: $(RTL_DIR)/sources.sha256
+	@rm -f $(RTL_DIR)/*.sv
+	@for source in $(RTL_SOURCES); do ln -s $(abspath .)/$$source $(RTL_DIR)/; done
+
+$(PART_SYNTH)/inputs.sha256 $(TOP_SYNTH)/inputs.sha256: $(RTL_FILES)
+endif
 SDC_HELPER := /opt/signoff/sdc.tcl
 SLOW_INPUTS = $(TECH_DIR)/slow_1p08V_125C.libs $(LIB_SLOW)
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_HELPER) $(SLOW_INPUTS) $(TECH_DIR)/lef.list $(LEF_FILES)
@@ -18,55 +36,55 @@ SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_HELPER) $(SLOW_INPUTS) $(TECH_
 PART_VIEW_LIB ?=
 
 # The partition's netlist after global placement, with its scan chains stitched.
-PART_PLACED_NETLIST ?= $(BUILD)/eqam_part/layout/placed.v
+PART_PLACED_NETLIST ?= $(BUILD)/$(PART)/layout/placed.v
 
 # What the early sign-off run reads for each level: the placed DEF once layout names it, else the netlist.
-PART_EARLY_INPUT ?= $(PART_SYNTH)/eqam_part.v
-TOP_EARLY_INPUT ?= $(TOP_SYNTH)/eqam_top.v
+PART_EARLY_INPUT ?= $(PART_SYNTH)/$(PART).v
+TOP_EARLY_INPUT ?= $(TOP_SYNTH)/$(TOP).v
 
 synth: synth-part synth-top
 sdc-check: sdc-check-part sdc-check-top
 equiv: equiv-part equiv-top
 
 # synthesis
-synth-part: $(PART_SYNTH)/eqam_part.v
-synth-top: $(TOP_SYNTH)/eqam_top.v
+synth-part: $(PART_SYNTH)/$(PART).v
+synth-top: $(TOP_SYNTH)/$(TOP).v
 
 $(PART_SYNTH)/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(SYNTH_INPUTS) constraints/eqam_part.sdc,$(SYNTH_VERSION))
+	$(call content_stamp,$@,$(SYNTH_INPUTS) constraints/$(PART).sdc,$(SYNTH_VERSION))
 
-$(PART_SYNTH)/eqam_part.v: $(PART_SYNTH)/inputs.sha256
-	$(call SYNTHESIZE,eqam_part,$(PART_SYNTH),$(RTL_DIR)) > $(PART_SYNTH)/synth.log 2>&1 || { tail -20 $(PART_SYNTH)/synth.log; exit 1; }
+$(PART_SYNTH)/$(PART).v: $(PART_SYNTH)/inputs.sha256
+	$(call SYNTHESIZE,$(PART),$(PART_SYNTH),$(RTL_DIR)) > $(PART_SYNTH)/synth.log 2>&1 || { tail -20 $(PART_SYNTH)/synth.log; exit 1; }
 	@cat $(PART_SYNTH)/summary.txt
 
 $(TOP_SYNTH)/inputs.sha256: $(if $(PART_VIEW_LIB),views-part) FORCE
-	$(call content_stamp,$@,$(SYNTH_INPUTS) constraints/eqam_top.sdc $(PART_VIEW_LIB),$(SYNTH_VERSION) $(PART_VIEW_LIB))
+	$(call content_stamp,$@,$(SYNTH_INPUTS) constraints/$(TOP).sdc $(PART_VIEW_LIB),$(SYNTH_VERSION) $(PART_VIEW_LIB))
 
-$(TOP_SYNTH)/eqam_top.v: $(TOP_SYNTH)/inputs.sha256
-	$(call SYNTHESIZE,eqam_top,$(TOP_SYNTH),$(RTL_DIR),$(PART_VIEW_LIB)) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+$(TOP_SYNTH)/$(TOP).v: $(TOP_SYNTH)/inputs.sha256
+	$(call SYNTHESIZE,$(TOP),$(TOP_SYNTH),$(RTL_DIR),$(PART_VIEW_LIB)) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
 	@cat $(TOP_SYNTH)/summary.txt
 
 # constraints read against the netlists, both modes
 SDC_CHECK_INPUTS = constraints/check_sdc.tcl $(SDC_HELPER) $(SLOW_INPUTS)
-PART_CHECK_NETLISTS := $(PART_SYNTH)/eqam_part.v
-TOP_CHECK_NETLISTS := $(if $(PART_VIEW_LIB),,$(PART_SYNTH)/eqam_part.v) $(TOP_SYNTH)/eqam_top.v
+PART_CHECK_NETLISTS := $(PART_SYNTH)/$(PART).v
+TOP_CHECK_NETLISTS := $(if $(PART_VIEW_LIB),,$(PART_SYNTH)/$(PART).v) $(TOP_SYNTH)/$(TOP).v
 
 sdc-check-part: $(PART_SYNTH)/sdc_func.txt $(PART_SYNTH)/sdc_shift.txt
 sdc-check-top: $(TOP_SYNTH)/sdc_func.txt $(TOP_SYNTH)/sdc_shift.txt
 
 $(PART_SYNTH)/sdc.sha256: $(PART_CHECK_NETLISTS) FORCE
-	$(call content_stamp,$@,$(SDC_CHECK_INPUTS) constraints/eqam_part.sdc $(PART_CHECK_NETLISTS),$(TIMER_VERSION))
+	$(call content_stamp,$@,$(SDC_CHECK_INPUTS) constraints/$(PART).sdc $(PART_CHECK_NETLISTS),$(TIMER_VERSION))
 
 $(PART_SYNTH)/sdc_%.txt: $(PART_SYNTH)/sdc.sha256
-	SIGNOFF_MODE=$* CHECK_LEVEL=eqam_part CHECK_REPORT=$@ CHECK_NETLISTS="$(PART_CHECK_NETLISTS)" CHECK_LIBS="$(LIB_SLOW)" \
+	SIGNOFF_MODE=$* CHECK_LEVEL=$(PART) CHECK_REPORT=$@ CHECK_NETLISTS="$(PART_CHECK_NETLISTS)" CHECK_LIBS="$(LIB_SLOW)" \
 	    $(call TIME_SCRIPT,constraints/check_sdc.tcl) > $(PART_SYNTH)/sdc_$*.log 2>&1 || { grep check_sdc $(PART_SYNTH)/sdc_$*.log; exit 1; }
 	@grep "^check_sdc" $(PART_SYNTH)/sdc_$*.log
 
 $(TOP_SYNTH)/sdc.sha256: $(TOP_CHECK_NETLISTS) FORCE
-	$(call content_stamp,$@,$(SDC_CHECK_INPUTS) constraints/eqam_top.sdc $(TOP_CHECK_NETLISTS) $(PART_VIEW_LIB),$(TIMER_VERSION))
+	$(call content_stamp,$@,$(SDC_CHECK_INPUTS) constraints/$(TOP).sdc $(TOP_CHECK_NETLISTS) $(PART_VIEW_LIB),$(TIMER_VERSION))
 
 $(TOP_SYNTH)/sdc_%.txt: $(TOP_SYNTH)/sdc.sha256
-	SIGNOFF_MODE=$* CHECK_LEVEL=eqam_top CHECK_REPORT=$@ CHECK_NETLISTS="$(TOP_CHECK_NETLISTS)" CHECK_LIBS="$(LIB_SLOW) $(PART_VIEW_LIB)" \
+	SIGNOFF_MODE=$* CHECK_LEVEL=$(TOP) CHECK_REPORT=$@ CHECK_NETLISTS="$(TOP_CHECK_NETLISTS)" CHECK_LIBS="$(LIB_SLOW) $(PART_VIEW_LIB)" \
 	    $(call TIME_SCRIPT,constraints/check_sdc.tcl) > $(TOP_SYNTH)/sdc_$*.log 2>&1 || { grep check_sdc $(TOP_SYNTH)/sdc_$*.log; exit 1; }
 	@grep "^check_sdc" $(TOP_SYNTH)/sdc_$*.log
 
@@ -77,30 +95,30 @@ equiv-part: $(PART_EQUIV)/synth.pass
 equiv-top: $(TOP_EQUIV)/synth.pass
 equiv-part-placed: $(PART_EQUIV)/placed.pass
 
-$(PART_EQUIV)/synth.sha256: $(PART_SYNTH)/eqam_part.v FORCE
-	$(call content_stamp,$@,$(EQUIV_INPUTS) $(PART_SYNTH)/eqam_part.v,$(EQUIV_VERSION))
+$(PART_EQUIV)/synth.sha256: $(PART_SYNTH)/$(PART).v FORCE
+	$(call content_stamp,$@,$(EQUIV_INPUTS) $(PART_SYNTH)/$(PART).v,$(EQUIV_VERSION))
 
 $(PART_EQUIV)/synth.pass: $(PART_EQUIV)/synth.sha256
-	$(call PROVE,eqam_part,$(PART_SYNTH)/eqam_part.v,$(PART_EQUIV)/synth,$(PART_SYNTH)/stages)
+	$(call PROVE,$(PART),$(PART_SYNTH)/$(PART).v,$(PART_EQUIV)/synth,$(PART_SYNTH)/stages)
 	@touch $@
 
-$(TOP_EQUIV)/synth.sha256: $(TOP_SYNTH)/eqam_top.v FORCE
-	$(call content_stamp,$@,$(EQUIV_INPUTS) $(TOP_SYNTH)/eqam_top.v,$(EQUIV_VERSION))
+$(TOP_EQUIV)/synth.sha256: $(TOP_SYNTH)/$(TOP).v FORCE
+	$(call content_stamp,$@,$(EQUIV_INPUTS) $(TOP_SYNTH)/$(TOP).v,$(EQUIV_VERSION))
 
 $(TOP_EQUIV)/synth.pass: $(TOP_EQUIV)/synth.sha256
-	$(call PROVE,eqam_top,$(TOP_SYNTH)/eqam_top.v,$(TOP_EQUIV)/synth,$(TOP_SYNTH)/stages)
+	$(call PROVE,$(TOP),$(TOP_SYNTH)/$(TOP).v,$(TOP_EQUIV)/synth,$(TOP_SYNTH)/stages)
 	@touch $@
 
-$(PART_EQUIV)/placed.sha256: ci-place-part $(PART_SYNTH)/eqam_part.v FORCE
+$(PART_EQUIV)/placed.sha256: ci-place-part $(PART_SYNTH)/$(PART).v FORCE
 	$(call content_stamp,$@,$(EQUIV_INPUTS) $(PART_PLACED_NETLIST),$(EQUIV_VERSION))
 
 $(PART_EQUIV)/placed.pass: $(PART_EQUIV)/placed.sha256
-	$(call PROVE,eqam_part,$(PART_PLACED_NETLIST),$(PART_EQUIV)/placed,$(PART_SYNTH)/stages,--scan-inserted)
+	$(call PROVE,$(PART),$(PART_PLACED_NETLIST),$(PART_EQUIV)/placed,$(PART_SYNTH)/stages,--scan-inserted)
 	@touch $@
 
 # early sign-off: constraints and taps in every mode and corner, before routing
 early-part: $(PART_EARLY_INPUT)
-	signoff run signoff/eqam_part.toml --early $(PART_EARLY_INPUT)
+	signoff run signoff/$(PART).toml --early $(PART_EARLY_INPUT)
 
 early-top: $(TOP_EARLY_INPUT)
-	signoff run signoff/eqam_top.toml --early $(TOP_EARLY_INPUT)
+	signoff run signoff/$(TOP).toml --early $(TOP_EARLY_INPUT)
