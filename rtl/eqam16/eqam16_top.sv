@@ -464,7 +464,7 @@ module eqam16_top
     end
   end
 
-  // The top's own chains (three on core_clk, one on hclk) are stitched in the
+  // The top's own chains (four on core_clk, one on hclk) are stitched in the
   // layout, so their scan_in bits are unread and scan_out is tied low here.
   assign scan_out[SCAN_CHAINS_TOP-1:PART_CHAINS] = '0;
 

@@ -8,7 +8,7 @@ package eqam_pkg;
   localparam int CHAN_BITS   = $clog2(NCH);
   localparam int LOCAL_BITS  = (CHANNELS > 1) ? $clog2(CHANNELS) : 1;
   localparam int SCAN_CHAINS_PART = 4;
-  localparam int SCAN_CHAINS_TOP  = PARTITIONS * SCAN_CHAINS_PART + 4;
+  localparam int SCAN_CHAINS_TOP  = PARTITIONS * SCAN_CHAINS_PART + 5;
 
   // latency budget in core cycles
   localparam int REQUEST_CYCLES  = 2;
