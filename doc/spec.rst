@@ -1,9 +1,9 @@
 Alturas-EQAM specification
 ==========================
 
-Alturas-EQAM is the ITU-T J.83 Annex B encoder bank of the cable node chip. It takes MPEG-2 transport packets from the stream mux and drives 12 streams of 64-QAM or 256-QAM symbol labels to the modulator bank, three from each partition. The bank is four hardened copies of one encoder partition, ``eqam_part``, under the top level ``eqam_top``. It is built on IHP SG13G2 with the current SRAM release and runs at 105 MHz.
+Alturas-EQAM is the ITU-T J.83 Annex B encoder bank of the cable node chip. It takes MPEG-2 transport packets from the stream mux and drives streams of 64-QAM or 256-QAM symbol labels to the modulator bank. The bank is four hardened copies of one encoder partition under a top level. Release 1.0 drives 12 streams, three from each copy of ``eqam_part`` under ``eqam_top``. The sixteen-channel derivative drives 16 streams, four from each copy of ``eqam16_part`` under ``eqam16_top``. Both are built on IHP SG13G2 with the current SRAM release and run at 105 MHz.
 
-This document is the plan of record. The ports and registers, with every rule that can be seen from outside, are in :doc:`interface`. The floorplan, power grid and clock tree are in :doc:`floorplan`. The findings of the design review and their fixes are in :doc:`design_review`.
+This document is the plan of record for both builds. Where they differ, the figure of each build is given. The ports and registers, with every rule that can be seen from outside, are in :doc:`interface`. The floorplan, power grid and clock tree are in :doc:`floorplan`. The findings of the design review and their fixes are in :doc:`design_review`.
 
 Levels and sizing
 -----------------
@@ -15,15 +15,41 @@ Levels and sizing
      - Module
      - Contents
    * - partition
-     - ``eqam_part`` (``u_part0`` to ``u_part3``, north to south)
+     - ``eqam_part`` in release 1.0, ``eqam16_part`` in the derivative (``u_part0`` to ``u_part3``, north to south)
      - one time-shared encoder, ``CHANNELS`` channel timelines, ``CHANNELS`` interleaver banks, one context SRAM, one BIST slave
    * - top
-     - ``eqam_top``
+     - ``eqam_top`` in release 1.0, ``eqam16_top`` in the derivative
      - stream ingress, sync check, null insertion and resynchronization, west-strip pipelines, AHB-Lite slave and registers, clock-domain crossings, BIST sequencer, output port registers, reset synchronizers
 
-``CHANNELS`` is a constant in the package ``eqam_pkg``. The plan allowed 4 or 3 and chose by the cell count of the first synthesis against the planned 79,000 placed cells. The whole bank synthesized to 87,800 cells with 4 channels and 68,500 with 3, and placement, scan and the clock tree add about 15%, which gives about 101,000 and 79,000 placed cells. ``CHANNELS`` is therefore 3 and the bank carries 12 channels (108 symbol outputs, 16 SRAMs). The figures are in ``runs/``. The RTL still elaborates and runs with 4. Partition ``k`` carries channels ``CHANNELS*k`` to ``CHANNELS*k+CHANNELS-1``. The partition is instantiated without a parameter override.
+``CHANNELS`` is a constant in the package ``eqam_pkg``, which each build reads from its own file. The plan allowed 4 or 3 and chose by the cell count of the first synthesis against the planned 79,000 placed cells. The whole bank synthesized to 87,800 cells with 4 channels and 68,500 with 3, and placement, scan and the clock tree add about 15%, which gives about 101,000 and 79,000 placed cells. Release 1.0 therefore has ``CHANNELS`` = 3 and carries 12 channels (108 symbol outputs, 16 SRAMs). The figures are in ``runs/``. The RTL still elaborates and runs with 4, which is the sixteen-channel derivative. Partition ``k`` carries channels ``CHANNELS*k`` to ``CHANNELS*k+CHANNELS-1``, so channel ``c`` is slot ``c % CHANNELS`` of partition ``c / CHANNELS``. In the derivative, for example, channel 9 is slot 1 of ``u_part2``. The partition is instantiated without a parameter override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Release 1.0
+     - Derivative
+   * - package
+     - ``rtl/eqam_pkg.sv``
+     - ``rtl/eqam16/eqam_pkg.sv``
+   * - ``CHANNELS``
+     - 3
+     - 4
+   * - channels
+     - 12
+     - 16
+   * - SRAMs (1024x64 and 512x32)
+     - 12 and 4 (16)
+     - 16 and 4 (20)
+   * - partition and top
+     - ``eqam_part``, ``eqam_top``
+     - ``eqam16_part``, ``eqam16_top``
+
+Both builds come from one RTL. The build chooses the package, and the two packages differ only in ``CHANNELS``. ``eqam16_part`` is the shared partition under its own name, and ``eqam16_top`` is release 1.0's top with the hardened ``eqam16_part`` in place of ``eqam_part``. The hardened modules and GDS cells carry the level names, so a chip can never take a view of one build for the other. Release 1.0's RTL files are not changed. A fault found in shared RTL is fixed for the derivative only and listed against release 1.0 as a candidate ECO. ``make signoff`` builds and signs off release 1.0 first and fails unless its final DEF and GDS are equal by SHA-256 to those of the release (``make check-release``).
 
 The partition outline follows from a starting utilization of 52%. At RTL freeze the standard cells of the partition take 285,821 um2 at floorplan (scan flops at their scan size), and the three banks and the context SRAM with their keep-outs take 917,707 um2. The core therefore needs 285,821 / 0.52 + 917,707 = 1,467,363 um2, which at a 2 to 1 aspect ratio, rounded out to the row and site grid, gives 1,713.12 x 858.06 um (1,469,960 um2). The top outline, 2,113.44 x 3,522.96 um, adds a 300 um west strip, a 100 um east strip and 30 um channels between the four partitions, rounded out to its row and site grid. Both outlines are fixed figures in the floorplan scripts, because chip integration builds around the partition's LEF and a later netlist change must not move either of them. The floorplan stops when the cells at floorplan no longer fit: in the partition when cells / 0.52 plus the SRAMs and keep-outs exceed the outline, at the top when the cells take more than 52% of the rows in the strips.
+
+The derivative's outlines are fixed at its own RTL freeze from its netlist by the same rules, so their figures are not yet given. The partition is again 2 to 1 at 52%, with four banks and the context SRAM in the core less the cells. Its width must also hold the south row, which carries two banks with their keep-outs, the upright context SRAM with its keep-out, its 30 um gap towards the bank behind it and the 100 um slot for its registers, 2 x 794.48 + 201.34 + 30 + 100 = 1,920.30 um. The top is four partitions and three 30 um channels tall, and its width follows from a shape of 1.7 to 1 (height to width). The top's cells and routing only decide how the width beside the partitions is split between the west and east strips. The derivative's floorplan is described in :doc:`floorplan`.
 
 Clocks, resets and modes
 ------------------------
@@ -44,6 +70,8 @@ Clocks, resets and modes
 ``rst_n`` resets the core domain. It is asynchronous and is released through a reset synchronizer in ``core_clk`` (two flops, asynchronous assertion). The synchronized reset is sent to each partition, where a second synchronizer re-times it before it fans out. ``hresetn`` is synchronous to ``hclk``, as AMBA requires. It resets the AHB-Lite slave and the registers directly and is timed as an ``hclk`` input. A synchronized copy of ``hresetn`` (two ``core_clk`` flops, asynchronous assertion) joins ``rst_n`` to reset the core shadows and the core half of every crossing. In ``test_mode`` every reset synchronizer is bypassed, so the resets are controllable from the pins.
 
 The timing modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. Corners are the kit's slow (1.08 V, 125 C), typical and fast corners. Setup uses 0.3 ns of uncertainty and hold 0.05 ns, with 5% OCV derates.
+
+In the derivative the transition at every pin of a clock path is held to 0.25 ns, at every corner and in both modes. A register's clock pin is usually held to 150 ps at the typical corner, and cells at the slow corner switch about 1.7 times slower than at typical, which gives 255 ps, taken down to 0.25 ns. ``make signoff`` reads the slew at every pin of each clock tree of the derivative's levels at each corner and in each mode, and fails where one is over the limit. Release 1.0's constraints set no transition limit on clock paths.
 
 Data flow
 ---------
@@ -166,7 +194,7 @@ The latency is defined against an ideal encoder with no latency of its own, comp
 Latency constant
 ~~~~~~~~~~~~~~~~
 
-From a byte captured at the west port to the last symbol carrying it at the east port, the delay is the ideal delay plus the constant C. Because both ends are strobes of the same output timeline, C in core cycles is the strobe of symbol ``m_need`` at the east port minus the cycle in which the byte's beat was captured:
+From a byte captured in the west port register to the last symbol carrying it at the east port, the delay is the ideal delay plus the constant C. Because both ends are strobes of the same output timeline, C in core cycles is the strobe of symbol ``m_need`` at the east port minus the cycle in which the byte's beat was captured:
 
 .. list-table::
    :header-rows: 1
@@ -184,36 +212,45 @@ From a byte captured at the west port to the last symbol carrying it at the east
    * - C, in core cycles (``LATENCY`` register)
      - 160
 
-C is the same for every byte, channel, slot, depth and QAM order. The one exception is the second beat of a pair requested by one group, which is captured one cycle after the first and so has C = 159. A beat that the mux presents ``d`` cycles after the first cycle its ready is high has C shortened by ``d``. In symbol periods C is 7.7 at 64-QAM (5.056941 Msymbol/s), 8.2 at 256-QAM (5.360537 Msymbol/s) and 9.2 in the throughput run (6.047 Msymbol/s), inside the limit of 16.
+The lead is therefore C plus the 5 cycles of the outgoing ready path (``REQUEST_CYCLES`` and the ready pipeline). Both builds have the same lead and the same C. C is the same for every byte, channel, slot, depth and QAM order. The one exception is the second beat of a pair requested by one group, which is captured one cycle after the first and so has C = 159. A beat that the mux presents ``d`` cycles after the first cycle its ready is high has C shortened by ``d``. In symbol periods C is 7.7 at 64-QAM (5.056941 Msymbol/s), 8.2 at 256-QAM (5.360537 Msymbol/s) and 9.2 in the throughput run (6.047 Msymbol/s), inside the limit of 16.
 
 Derivation of the lead
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The lead must cover the worst case, in which every channel asks for two beats in the same cycle and every channel of one partition starts a trellis group in the same cycle. The figures below are for 16 channels and four to a partition, so the same lead also covers a 4-channel build. In core cycles:
+The lead must cover the worst case, in which every channel asks for two beats in the same cycle and every channel of one partition starts a trellis group in the same cycle. The derivative sets the lead, because its 16 channels pile up 32 beats and its four channels to a partition need 72 cycles of turns. In release 1.0 a beat can still be taken as late as the 32-cycle deadline, so the pile-up row is the same, and the three channels of a partition need 54 cycles of turns. In core cycles:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Release 1.0
+     - Derivative
    * - lead strobe to ``st_ready`` at the port
      - 5
-   * - 32 beats from a pile-up of 16 channels, one a cycle (the deadline)
+     - 5
+   * - beats taken one a cycle, up to the 32-cycle deadline
+     - 32
      - 32
    * - west port register and west-strip pipeline to the partition's input register
      - 4
-   * - up to 6 new RS symbols of a group for each of 4 channels, three cycles each
+     - 4
+   * - up to 6 new RS symbols of a group for each channel of a partition, three cycles each
+     - 54
      - 72
    * - encoder pipeline (context read, bank read, randomizer, bit buffer)
      - 12
+     - 12
    * - trellis coder and output FIFO write
+     - 4
      - 4
    * - output registers of both levels
      - 2
+     - 2
    * - total
+     - 113
      - 131
 
-We take 165 cycles from strobe to strobe, which leaves 34 cycles of margin. A larger lead only costs input buffering, two beats per channel at the fastest rate.
+A 256-QAM group is 38 bits, and the symbol that holds its first bit may already have been encoded for the group before, so a group needs at most six new 7-bit RS symbols. We take 165 cycles from strobe to strobe in both builds, which leaves 34 cycles of margin in the derivative. A larger lead only costs input buffering, two beats per channel at the fastest rate.
 
 Stream ingress
 --------------
@@ -272,14 +309,38 @@ Interleaver banks and context map
 Bank map
 ~~~~~~~~
 
-Each channel owns one ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` through the wrapper ``bank_ram``. Branch ``b`` holds a circular delay line of ``b*J`` symbols, packed nine 7-bit symbols to a 64-bit word, with no word shared between branches. Its base word is the sum of ``ceil(i*J/9)`` over the branches ``i < b``. The symbol at pointer ``p`` (0 to ``b*J - 1``) is in word ``base(b) + p div 9``, bits ``7*(p mod 9) + 6`` to ``7*(p mod 9)``. Bit 63 is never used. Branch 0 has no delay line. The full table of base words is generated by ``model/bankmap.py`` into :doc:`bank_map`.
+Each channel owns one ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` through the wrapper ``bank_ram``. Branch ``b`` holds a circular delay line of ``b*J`` symbols, packed nine 7-bit symbols to a 64-bit word, with no word shared between branches. Its base word is the sum of ``ceil(i*J/9)`` over the branches ``i < b``. The symbol at pointer ``p`` (0 to ``b*J - 1``) is in word ``base(b) + p div 9``, bits ``7*(p mod 9) + 6`` to ``7*(p mod 9)``. Bit 63 is never used. Branch 0 has no delay line. The full table of base words is generated by ``model/bankmap.py`` into :doc:`bank_map`. Every bank uses the same map at a given depth, whichever channel and build it serves.
+
+Local channel ``i`` of a partition (slot ``i``) owns bank ``i``, the instance ``g_bank[i].u_bank.u_sram``, which lies under ``u_core`` in ``eqam16_part``. The banks and the context SRAM are placed as below, and :doc:`floorplan` gives their positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Release 1.0
+     - Derivative
+   * - bank 0
+     - north row, R0, pins facing south
+     - north row, R0, pins facing south
+   * - bank 1
+     - north row, R0, pins facing south
+     - north row, R0, pins facing south
+   * - bank 2
+     - south row, MX, pins facing north
+     - south row, MX, pins facing north
+   * - bank 3
+     - none
+     - south row, MX, pins facing north
+   * - context SRAM (``u_ctx.u_sram``)
+     - south row beside bank 2, flat in MX, pins facing north
+     - upright between banks 2 and 3, pins facing east or west into a slot that holds its address and read-data registers
 
 At each visit of branch ``b > 0`` the bank word is read and the symbol at the pointer is taken as the output. The new symbol is then written into the same lane with the bit mask, so the other eight lanes keep their contents, and the pointer moves on by one, back to 0 after ``b*J - 1``. Read and masked write of one symbol take two of the bank's cycles, so one bank access pair fits in every three-cycle turn.
 
 Context map
 ~~~~~~~~~~~
 
-The context SRAM is one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` through the wrapper ``ctx_ram``. Word ``128*c + b`` holds the 7-bit pointer of branch ``b`` of local channel ``c`` in bits 6:0. The other bits are written as zero and never read. The per-channel state of the other units stays in clock-gated registers, because it is read and written every turn.
+The context SRAM is one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` through the wrapper ``ctx_ram``. Word ``128*c + b`` holds the 7-bit pointer of branch ``b`` of local channel ``c`` in bits 6:0. The other bits are written as zero and never read. With four channels the derivative uses all 512 words, and release 1.0 uses words 0 to 383. The per-channel state of the other units stays in clock-gated registers, because it is read and written every turn.
 
 A pointer is read at the start of a visit and written back, incremented, within the same turn's pipeline. The next read of the same word is the next visit of the same branch of the same channel, at least ``I`` = 8 turns (24 cycles) later, by which time the write has completed. No bypass is needed, and an assertion in the RTL holds that no context read falls on an address with a write still in flight.
 
@@ -294,6 +355,8 @@ Encoder turn
 ------------
 
 The encoder runs in turns of three cycles. In each turn it serves at most one channel and one RS symbol of that channel. A channel is eligible when it is running, its next RS symbol's input is present (an information symbol needs its bits in the channel's input buffer, a check or extension symbol needs nothing), and its downstream bit buffer has room for the symbol. The eligible channel after the one served last, in channel order, is chosen. The throughput figure is busy turns times three, divided by RS symbols encoded, so it is 3.0 by construction as long as the encoder keeps up, which the throughput run tests.
+
+The budget is at most four cycles per RS symbol, and its hardest case is a partition of the derivative with four 256-QAM channels. A 256-QAM FEC frame carries 88 x 128 = 11,264 RS symbols in 2,076 trellis groups, which are 10,380 symbol periods. At the nominal 5.360537 Msymbol/s a frame lasts 1.93637 ms, and four channels at four cycles per RS symbol need 4 x 11,264 x 4 = 180,224 cycles in that time, or 93.07 MHz. The 105 MHz clock is 12.8% above that need. The throughput run raises every channel to 6.047 Msymbol/s (10,380 x 105 MHz / 180,224), where four channels need exactly four cycles per RS symbol. The three-cycle turn stays inside the budget at that rate. Release 1.0 has three channels to a partition and needs three quarters of these cycles.
 
 Output stage
 ------------
@@ -312,9 +375,9 @@ The crossing has one change in flight at a time. A write to a channel's configur
 BIST
 ----
 
-A March C- sequencer in the top, in the ``core_clk`` domain, broadcasts operations (address, write or read, data value) to a BIST slave in each partition. The slave applies them to its ``CHANNELS`` banks and the context SRAM (four SRAMs in the three-channel build) through their BIST ports, compares read data with the expected word one cycle later, and keeps a sticky fail flag for each SRAM. Addresses 512 and above are applied to the banks only. The sequencer leaves at least one idle cycle before and after ``A_BIST_EN`` changes, as the SRAM requires. BIST runs only while every channel is disabled.
+A March C- sequencer in the top, in the ``core_clk`` domain, broadcasts operations (address, write or read, data value) to a BIST slave in each partition. The slave applies them to its ``CHANNELS`` banks and the context SRAM (four SRAMs in release 1.0 and five in the derivative) through their BIST ports, compares read data with the expected word one cycle later, and keeps a sticky fail flag for each SRAM. Addresses 512 and above are applied to the banks only. The sequencer leaves at least one idle cycle before and after ``A_BIST_EN`` changes, as the SRAM requires. BIST runs only while every channel is disabled.
 
 Scan
 ----
 
-Full scan, with scan flops swapped in after the floorplan and chains stitched by placement. Chains stay inside one clock domain and hold at most about 1,000 flops, and none ends on a synchronizer's first stage. Each partition has 4 chains. The top has 3 chains of its own on ``core_clk`` and 1 on ``hclk``, and passes the 16 partition chains to its ports, 20 scan ports in all. The plan had 2 chains on ``core_clk``, but the top holds about 2,600 ``core_clk`` flops, so a third chain keeps each near 870. Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with ``scan_en`` on the test enable.
+Full scan, with scan flops swapped in after the floorplan and chains stitched by placement. Chains stay inside one clock domain and hold at most about 1,000 flops, and none ends on a synchronizer's first stage. Each partition has 4 chains in both builds, about 980 flops each in the derivative's partition. The top passes the 16 partition chains to its ports and adds chains of its own. In release 1.0 it has 3 on ``core_clk`` and 1 on ``hclk``, 20 scan ports in all. The plan had 2 chains on ``core_clk``, but the top holds about 2,600 ``core_clk`` flops, so a third chain keeps each near 870. The derivative's top has as many chains of its own in each clock domain as keep every chain at about 1,000 flops or fewer, counted on the synthesized ``eqam16_top``, and its scan ports are the 16 partition chains plus those. Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with ``scan_en`` on the test enable.
