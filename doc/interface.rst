@@ -1,7 +1,32 @@
 Alturas-EQAM interface
 ======================
 
-This page gives everything that can be seen at the ports and registers of ``eqam_top``, and the partition pins that the top drives. A testbench that follows it needs nothing else, apart from the encoding rules and the latency definition in :doc:`spec`. Widths are given for ``CHANNELS`` = 3, which makes ``NCH`` = 12 channels.
+This page gives everything that can be seen at the ports and registers of the top, ``eqam_top`` in release 1.0 and ``eqam16_top`` in the derivative, and the partition pins that the top drives. A testbench that follows it needs nothing else, apart from the encoding rules and the latency definition in :doc:`spec`. Widths are given in ``NCH``, the number of channels, which is 12 in release 1.0 (``CHANNELS`` = 3) and 16 in the derivative (``CHANNELS`` = 4). The ports whose width differs are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Release 1.0
+     - Derivative
+   * - ``st_ready``
+     - ``[11:0]``
+     - ``[15:0]``
+   * - ``st_chan``
+     - ``[3:0]``
+     - ``[3:0]``
+   * - ``sym_data``
+     - ``[95:0]``
+     - ``[127:0]``
+   * - ``sym_stb``
+     - ``[11:0]``
+     - ``[15:0]``
+   * - symbol pins on the east edge, in channel order from the north
+     - 108
+     - 144
+   * - ``scan_in``, ``scan_out``
+     - ``[19:0]``
+     - ``[15:0]`` for the partitions, and above them the top's own chains
 
 Top ports
 ---------
@@ -86,9 +111,9 @@ Top ports
      - 0 in functional use. With ``test_mode`` = 1 and ``scan_en`` = 0 the bank works as in functional use, except that both resets act on the flops at once, without their synchronizers
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20
+     - 16 and the top's own chains
      - shift
-     - bits ``4p+i`` are chain ``i`` of partition ``p``, then three ``core_clk`` chains (bits 16 to 18) and one ``hclk`` chain (bit 19) of the top. ``scan_out`` is 0 in functional use
+     - bits ``4p+i`` are chain ``i`` of partition ``p``, and the top's own chains follow from bit 16. In release 1.0 these are three ``core_clk`` chains (bits 16 to 18) and one ``hclk`` chain (bit 19). The derivative's top sets its number of chains by the rule in :doc:`spec` (Scan). ``scan_out`` is 0 in functional use
 
 Every input is captured in a register at the port and every output leaves from a register.
 
@@ -163,7 +188,7 @@ Register map
      - ``BIST_RESULT``
      - RO, core
      - 0
-     - bits ``5p+4:5p`` fail flags of partition ``p`` (one bit per bank, banks ``0`` to ``CHANNELS-1``, then the context SRAM; with three channels bit ``5p+3`` is the context SRAM and bit ``5p+4`` reads 0), bit 31 ``DONE``
+     - bits ``5p+4:5p`` fail flags of partition ``p`` (see below), bit 31 ``DONE``
    * - 0x020 + 8p
      - ``PERF_BUSY[p]``
      - RO, core
@@ -204,6 +229,32 @@ Register map
      - RO, core
      - 0
      - beats taken and discarded, 16 bits, wrapping
+
+The channel blocks at 0x100 and 0x200 have room for 16 channels, ``c`` = 0 to 15. The derivative maps all 16. Release 1.0 maps ``c`` = 0 to 11, and the blocks of channels 12 to 15 are unmapped addresses.
+
+Each partition has five flags in ``BIST_RESULT``, one for each bank in bank order and then one for the context SRAM. Bank ``i`` is the bank of local channel ``i`` (:doc:`spec`, Bank map). The derivative uses every bit, and bits 30:20 read 0 in both builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Release 1.0
+     - Derivative
+   * - ``5p``
+     - bank 0
+     - bank 0
+   * - ``5p+1``
+     - bank 1
+     - bank 1
+   * - ``5p+2``
+     - bank 2
+     - bank 2
+   * - ``5p+3``
+     - context SRAM
+     - bank 3
+   * - ``5p+4``
+     - reads 0
+     - context SRAM
 
 "RO, core" registers live in the ``core_clk`` domain and are read through the crossing. The read inserts wait states until the handshake ends, at most 13 in all, and returns the value sampled in the core during the handshake. The core counters are cleared by a core reset and by a fabric reset. The throughput figure of a partition is the growth of ``PERF_BUSY[p]`` divided by the growth of ``PERF_SYMBOLS[p]`` between two reads.
 
@@ -281,7 +332,7 @@ Resets
 Partition pins
 --------------
 
-The partition ``eqam_part`` has these pins. Every input and output is registered at the pin edge inside the partition.
+The partitions ``eqam_part`` (release 1.0) and ``eqam16_part`` (derivative) have these pins, sized by ``CHANNELS``, 3 and 4. ``in_chan`` is 2 bits in both. Every input and output is registered at the pin edge inside the partition.
 
 .. list-table::
    :header-rows: 1
