@@ -97,3 +97,40 @@ The plan was reviewed before design work against the requirements alone, by work
      - low
      - The top has three ``core_clk`` chains of its own (20 scan ports in all).
      - the floorplan check's chain lengths and the scan shift simulation of the top
+
+Sixteen-channel derivative
+--------------------------
+
+The plan of the derivative was reviewed in the same way, against the requirements and the whole plan, for faults in ordinary operation, at limits and mode changes, and against the budgets. Its rows are numbered D1 to D4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The top's shape rested on strip widths that the plan no longer used. Four partitions about 976 um tall and three 30 um channels make the top 4 x 976 + 3 x 30 = 3,994 um tall, so a 1.7 to 1 shape needs about 2,349 um of width. Strips sized at 52% from about 320,000 um2 of top cells come to only 154 um, which makes the top 1.90 to 1.
+     - medium
+     - The top's width follows from the 1.7 to 1 shape. The top's cells and routing decide only how the width beside the partitions is split between the west and east strips.
+     - the derivative top's floorplan check, which holds its aspect ratio (``make check-floorplan-top SET=eqam16``)
+   * - D2
+     - Two builds from one RTL had no stated rule. A fix in shared RTL made for the derivative changes release 1.0's netlist and GDS, and a partition instantiated without a parameter override cannot give both 3 and 4 channels.
+     - medium
+     - A package per build, chosen by the build. Release 1.0's final DEF and GDS must stay equal to the release's by SHA-256. A fault found in shared RTL is fixed for the derivative only and listed against release 1.0 as a candidate ECO.
+     - ``make check-release``, which ``make signoff`` runs after release 1.0's sign-off, and its self-test on a changed file
+   * - D3
+     - The 512x32 has its pins on a long edge, so when it stands upright they face east or west and cannot face the channel. With its register slot in the channel instead, about 93 um of channel would be left for the whole datapath. Its power grid was also taken to be release 1.0's, but release 1.0 lays the context SRAM flat and never built that grid.
+     - low
+     - The pins face east or west into the slot between the context SRAM and a bank, which holds its registers. The grid over the upright context SRAM is new work, and the grid script stops if any SRAM supply pin has no strap.
+     - the derivative partition's power grid, its static IR drop (sign-off ir) and pin access at placement
+   * - D4
+     - C was defined two ways. The plan's early latency estimate took C as the whole lead, about 54 cycles, while the derivative gave a lead of 165 cycles and C = 160, five cycles apart against a tolerance of one.
+     - low
+     - C is counted from capture in the west port register, and the lead is C plus the 5 cycles of the outgoing ready path. The 131-cycle derivation for 16 channels in :doc:`spec` replaces the 54-cycle estimate.
+     - C on every byte of every run of the derivative's testbench, its spread over all 16 channels, the four channels of a partition aligned on a trellis group, and ``LATENCY`` read as 160
+
+The derivative's main figures were recomputed and hold. The south row of the partition needs 2 x 794.48 + 201.34 + 30 + 100 = 1,920.30 um, and the 52% rule gives a partition about 1,951.7 um wide, from about 370,000 um2 of cells (release 1.0's 285,821 um2 scaled by the first synthesis, 18,021 against 13,982 cells) and 1,192,962 um2 of SRAMs with keep-outs, 1,904,501 um2 of core at 2 to 1. The 105 MHz clock is 12.8% above the 93.07 MHz that four 256-QAM channels need, C is 9.2 symbol periods at 6.047 Msymbol/s against the limit of 16, and a channel mouth of about 283 um (976 - 2 x 346.46) gives the partition's 220 west-edge pins about 1.3 um each and its 36 symbol pins about 7.9 um each.
