@@ -380,4 +380,4 @@ A March C- sequencer in the top, in the ``core_clk`` domain, broadcasts operatio
 Scan
 ----
 
-Full scan, with scan flops swapped in after the floorplan and chains stitched by placement. Chains stay inside one clock domain and hold at most about 1,000 flops, and none ends on a synchronizer's first stage. Each partition has 4 chains in both builds, about 980 flops each in the derivative's partition. The top passes the 16 partition chains to its ports and adds chains of its own. In release 1.0 it has 3 on ``core_clk`` and 1 on ``hclk``, 20 scan ports in all. The plan had 2 chains on ``core_clk``, but the top holds about 2,600 ``core_clk`` flops, so a third chain keeps each near 870. The derivative's top has as many chains of its own in each clock domain as keep every chain at about 1,000 flops or fewer, counted on the synthesized ``eqam16_top``, and its scan ports are the 16 partition chains plus those. Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with ``scan_en`` on the test enable.
+Full scan, with scan flops swapped in after the floorplan and chains stitched by placement. Chains stay inside one clock domain and hold at most about 1,000 flops, and none ends on a synchronizer's first stage. Each partition has 4 chains in both builds, about 940 flops each in the derivative's partition. The top passes the 16 partition chains to its ports and adds chains of its own. In release 1.0 it has 3 on ``core_clk`` and 1 on ``hclk``, 20 scan ports in all. The plan had 2 chains on ``core_clk``, but the top holds about 2,600 ``core_clk`` flops, so a third chain keeps each near 870. The derivative's top synthesizes to 3,179 ``core_clk`` flops and 746 ``hclk`` flops. Three ``core_clk`` chains would hold about 1,060 each, so it has 4 on ``core_clk`` (about 795 each) and 1 on ``hclk``, 21 scan ports in all. Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with ``scan_en`` on the test enable.
