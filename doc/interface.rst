@@ -26,7 +26,7 @@ This page gives everything that can be seen at the ports and registers of the to
      - 144
    * - ``scan_in``, ``scan_out``
      - ``[19:0]``
-     - ``[15:0]`` for the partitions, and above them the top's own chains
+     - ``[20:0]``
 
 Top ports
 ---------
@@ -111,9 +111,9 @@ Top ports
      - 0 in functional use. With ``test_mode`` = 1 and ``scan_en`` = 0 the bank works as in functional use, except that both resets act on the flops at once, without their synchronizers
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16 and the top's own chains
+     - 20 or 21
      - shift
-     - bits ``4p+i`` are chain ``i`` of partition ``p``, and the top's own chains follow from bit 16. In release 1.0 these are three ``core_clk`` chains (bits 16 to 18) and one ``hclk`` chain (bit 19). The derivative's top sets its number of chains by the rule in :doc:`spec` (Scan). ``scan_out`` is 0 in functional use
+     - bits ``4p+i`` are chain ``i`` of partition ``p``, and the top's own chains follow from bit 16. In release 1.0 these are three ``core_clk`` chains (bits 16 to 18) and one ``hclk`` chain (bit 19). In the derivative they are four ``core_clk`` chains (bits 16 to 19) and one ``hclk`` chain (bit 20). ``scan_out`` is 0 in functional use
 
 Every input is captured in a register at the port and every output leaves from a register.
 
