@@ -133,4 +133,4 @@ The plan of the derivative was reviewed in the same way, against the requirement
      - C is counted from capture in the west port register, and the lead is C plus the 5 cycles of the outgoing ready path. The 131-cycle derivation for 16 channels in :doc:`spec` replaces the 54-cycle estimate.
      - C on every byte of every run of the derivative's testbench, its spread over all 16 channels, the four channels of a partition aligned on a trellis group, and ``LATENCY`` read as 160
 
-The derivative's main figures were recomputed and hold. The south row of the partition needs 2 x 794.48 + 201.34 + 30 + 100 = 1,920.30 um, and the 52% rule gives a partition about 1,951.7 um wide, from about 370,000 um2 of cells (release 1.0's 285,821 um2 scaled by the first synthesis, 18,021 against 13,982 cells) and 1,192,962 um2 of SRAMs with keep-outs, 1,904,501 um2 of core at 2 to 1. The 105 MHz clock is 12.8% above the 93.07 MHz that four 256-QAM channels need, C is 9.2 symbol periods at 6.047 Msymbol/s against the limit of 16, and a channel mouth of about 283 um (976 - 2 x 346.46) gives the partition's 220 west-edge pins about 1.3 um each and its 36 symbol pins about 7.9 um each.
+The derivative's main figures were recomputed and hold. With a 10 um keep-out counted on every SRAM, the south row of the partition needs 2 x 794.48 + 201.34 + 30 + 100 = 1,920.30 um, and the 52% rule gives a partition about 1,951.7 um wide, from about 370,000 um2 of cells (release 1.0's 285,821 um2 scaled by the first synthesis, 18,021 against 13,982 cells) and 1,192,962 um2 of SRAMs with keep-outs (4 x 794.48 x 346.46 + 456.64 x 201.34), 1,904,501 um2 of core at 2 to 1. The 105 MHz clock is 12.8% above the 93.07 MHz that four 256-QAM channels need, C is 9.2 symbol periods at 6.047 Msymbol/s against the limit of 16, and a channel mouth of about 283 um (976 - 2 x 346.46) gives the partition's 220 west-edge pins about 1.3 um each and its 36 symbol pins about 7.9 um each.
