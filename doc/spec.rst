@@ -45,7 +45,7 @@ Levels and sizing
      - ``eqam_part``, ``eqam_top``
      - ``eqam16_part``, ``eqam16_top``
 
-Both builds come from one RTL. The build chooses the package, and the two packages differ only in ``CHANNELS``. ``eqam16_part`` is the shared partition under its own name, and ``eqam16_top`` is release 1.0's top with the hardened ``eqam16_part`` in place of ``eqam_part``. The hardened modules and GDS cells carry the level names, so a chip can never take a view of one build for the other. Release 1.0's RTL files are not changed. A fault found in shared RTL is fixed for the derivative only and listed against release 1.0 as a candidate ECO. ``make signoff`` builds and signs off release 1.0 first and fails unless its final DEF and GDS are equal by SHA-256 to those of the release (``make check-release``).
+Both builds come from one RTL. The build chooses the package, and the two packages differ only in ``CHANNELS`` and in the number of the top's own scan chains (`Scan`_). ``eqam16_part`` is the shared partition under its own name, and ``eqam16_top`` is release 1.0's top with the hardened ``eqam16_part`` in place of ``eqam_part``. The hardened modules and GDS cells carry the level names, so a chip can never take a view of one build for the other. Release 1.0's RTL files are not changed. A fault found in shared RTL is fixed for the derivative only and listed against release 1.0 as a candidate ECO. ``make signoff`` builds and signs off release 1.0 first and fails unless its final DEF and GDS are equal by SHA-256 to those of the release (``make check-release``).
 
 The partition outline follows from a starting utilization of 52%. At RTL freeze the standard cells of the partition take 285,821 um2 at floorplan (scan flops at their scan size), and the three banks and the context SRAM with their keep-outs take 917,707 um2. The core therefore needs 285,821 / 0.52 + 917,707 = 1,467,363 um2, which at a 2 to 1 aspect ratio, rounded out to the row and site grid, gives 1,713.12 x 858.06 um (1,469,960 um2). The top outline, 2,113.44 x 3,522.96 um, adds a 300 um west strip, a 100 um east strip and 30 um channels between the four partitions, rounded out to its row and site grid. Both outlines are fixed figures in the floorplan scripts, because chip integration builds around the partition's LEF and a later netlist change must not move either of them. The floorplan stops when the cells at floorplan no longer fit: in the partition when cells / 0.52 plus the SRAMs and keep-outs exceed the outline, at the top when the cells take more than 52% of the rows in the strips.
 
