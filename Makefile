@@ -79,7 +79,7 @@ SIGNOFF_JOBS ?= 12
 # Both sets: release 1.0, its layout compared with the release's, then the derivative.
 signoff:
 	$(MAKE) SET=eqam signoff-set
-	$(MAKE) SET=eqam check-release
+	$(MAKE) SET=eqam check-release check-release-selftest
 	$(MAKE) SET=eqam16 signoff-set
 
 signoff-set: all

@@ -15,9 +15,15 @@ TOP_CHANNEL = 30.0
 SCAN_ENABLE_FANOUT = 16
 # chains hold at most about 1,000 flops, taken as 5% over at most
 CHAIN_LIMIT = 1050
-TOP_LAYER = {"eqam_part": "Metal5", "eqam_top": "TopMetal1"}
-SUPPLY_LAYER = {"eqam_part": "TopMetal1", "eqam_top": "TopMetal2"}
-CHAINS = {"eqam_part": {"core_clk": [0, 1, 2, 3]}, "eqam_top": {"core_clk": [16, 17, 18], "hclk": [19]}}
+TOP_LAYER = {"eqam_part": "Metal5", "eqam_top": "TopMetal1", "eqam16_part": "Metal5", "eqam16_top": "TopMetal1"}
+SUPPLY_LAYER = {"eqam_part": "TopMetal1", "eqam_top": "TopMetal2", "eqam16_part": "TopMetal1", "eqam16_top": "TopMetal2"}
+CHAINS = {"eqam_part": {"core_clk": [0, 1, 2, 3]}, "eqam_top": {"core_clk": [16, 17, 18], "hclk": [19]},
+          "eqam16_part": {"core_clk": [0, 1, 2, 3]}, "eqam16_top": {"core_clk": [16, 17, 18, 19], "hclk": [20]}}
+# shapes: the partition about twice as wide as tall, the top about 1.7 times as tall as wide
+PART_ASPECT = (2.0, 0.1)
+TOP_ASPECT = (1.7, 0.05)
+# the derivative's upright context SRAM faces east into a slot that holds its registers
+CONTEXT_SLOT = 100.0
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 BANK = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 CONTEXT = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -306,7 +312,7 @@ def check_pins(check, design, level, part_pins=()):
     ordered = all(signal[a][2] > signal[b][2] for a in symbols for b in symbols if channel[a] < channel[b])
     check(ordered, "symbol pins in channel order from north")
     height = y1 - y0
-    if level == "eqam_part":
+    if level.endswith("_part"):
         western = {n for n in signal if PART_WEST.match(n)}
         check(western <= west, f"inputs, configuration, BIST, test, clock and reset pins on the west edge ({len(western - west)} elsewhere)")
         check(set(signal) == western | symbols, "no pin beyond the planned ones")
@@ -341,11 +347,17 @@ def check_partition(check, lef, design, plan):
     name, (x, y, orient) = contexts[0]
     box = boxes[name]
     bank2 = boxes[banks[2][0]]
-    check(orient == "FS" and abs(box[1] - y0) < 0.01, f"context SRAM is MX in the south row ({orient})")
-    check(pin_edge(lef, CONTEXT, orient) == "north", "context SRAM faces the channel")
     check(box[0] - bank2[2] >= CONTEXT_BACK_GAP - 0.01, f"context SRAM keeps {box[0] - bank2[2]:.1f} um from bank 2, at least {CONTEXT_BACK_GAP}")
-    if 3 in banks:
-        check(box[2] <= boxes[banks[3][0]][0], "context SRAM between banks 2 and 3")
+    if channels == 4:
+        bank3 = boxes[banks[3][0]]
+        check(orient in ("W", "E") and abs(box[1] - y0) < 0.01, f"context SRAM upright (R90 or R270) on the south edge ({orient})")
+        facing = pin_edge(lef, CONTEXT, orient)
+        check(facing == "east", f"context SRAM faces east into its slot ({facing})")
+        check(bank3[0] - box[2] >= CONTEXT_SLOT - 0.01, f"slot of {bank3[0] - box[2]:.1f} um east of the context SRAM, at least {CONTEXT_SLOT}")
+        check(box[2] <= bank3[0], "context SRAM between banks 2 and 3")
+    else:
+        check(orient == "FS" and abs(box[1] - y0) < 0.01, f"context SRAM is MX in the south row ({orient})")
+        check(pin_edge(lef, CONTEXT, orient) == "north", "context SRAM faces the channel")
     halo = float(plan.get("halo_um", "0"))
     check(halo > 0, f"SRAM keep-out set ({halo} um)")
     check(float(plan.get("context_back_gap_um", "0")) >= CONTEXT_BACK_GAP, "context back gap setting")
@@ -359,12 +371,15 @@ def check_partition(check, lef, design, plan):
             break
     else:
         check(True, f"no cell within {halo} um of an SRAM")
-    print(f"note  outline {x1 - x0:.2f} x {y1 - y0:.2f} um, {(x1 - x0) / (y1 - y0):.2f} times as wide as tall (plan: about 2)")
+    aspect, tolerance = PART_ASPECT
+    ratio = (x1 - x0) / (y1 - y0)
+    check(abs(ratio - aspect) <= tolerance,
+          f"outline {x1 - x0:.2f} x {y1 - y0:.2f} um, {ratio:.2f} times as wide as tall, {aspect} +- {tolerance}")
 
 
-def check_top(check, lef, design, plan):
+def check_top(check, lef, design, plan, part_master):
     x0, y0, x1, y1 = design.die
-    parts = {int(re.search(r"u_part(\d+)", n)[1]): (m, loc) for n, (m, loc) in design.components.items() if m == "eqam_part"}
+    parts = {int(re.search(r"u_part(\d+)", n)[1]): (m, loc) for n, (m, loc) in design.components.items() if m == part_master}
     check(sorted(parts) == [0, 1, 2, 3], "partitions u_part0 to u_part3")
     if sorted(parts) != [0, 1, 2, 3]:
         return
@@ -402,7 +417,15 @@ def check_top(check, lef, design, plan):
               if reaches(("PIN", f"scan_in[{bit}]"), (f"u_part{bit // 4}", f"scan_in[{bit % 4}]"))
               and reaches(("PIN", f"scan_out[{bit}]"), (f"u_part{bit // 4}", f"scan_out[{bit % 4}]"))]
     check(len(passed) == 16, f"scan bits 0 to 15 pass to the partitions' chains ({len(passed)} of 16)")
-    print(f"note  outline {x1 - x0:.2f} x {y1 - y0:.2f} um, {(y1 - y0) / (x1 - x0):.2f} times as tall as wide (plan: about 1.7)")
+    aspect, tolerance = TOP_ASPECT
+    ratio = (y1 - y0) / (x1 - x0)
+    check(abs(ratio - aspect) <= tolerance,
+          f"outline {x1 - x0:.2f} x {y1 - y0:.2f} um, {ratio:.2f} times as tall as wide, {aspect} +- {tolerance}")
+    for side, (left, right) in (("west", (x0, boxes[0][0])), ("east", (boxes[0][2], x1))):
+        strip = (left, y0, right, y1)
+        cells = sum(overlap(strip, box_of(lef, m, loc)) for m, loc in design.components.values()
+                    if lef.kind.get(m) == "CORE" and loc is not None)
+        print(f"note  {side} strip {right - left:.2f} um wide, {100 * cells / ((right - left) * (y1 - y0)):.1f}% of it under placed cells")
 
 
 def main():
@@ -434,17 +457,18 @@ def main():
     print(f"{args.level}: {placed_def}")
     start = utilization(lef, floorplan)
     end = utilization(lef, placed)
-    if args.level == "eqam_part":
+    part_master = args.level.replace("_top", "_part")
+    if args.level.endswith("_part"):
         check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
               f"utilization at the floorplan {100 * start:.1f}%, target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
         check_partition(check, lef, placed, plan)
     else:
-        check_top(check, lef, placed, plan)
+        check_top(check, lef, placed, plan, part_master)
     print(f"note  utilization {100 * start:.1f}% at the floorplan, {100 * end:.1f}% placed")
     layers = plan.get("signal_layers", "")
     check(layers.split("-")[-1] in LAYERS and LAYERS.index(layers.split("-")[-1]) <= LAYERS.index(TOP_LAYER[args.level]),
           f"signal routing layers {layers}, up to {TOP_LAYER[args.level]}")
-    check_pins(check, placed, args.level, lef.pins.get("eqam_part", {}))
+    check_pins(check, placed, args.level, lef.pins.get(part_master, {}))
     check_scan(check, lef, placed, args.level)
     print(f"{args.level}: {'FAIL, ' + str(check.faults) + ' faults' if check.faults else 'pass'}")
     sys.exit(1 if check.faults else 0)
