@@ -2,22 +2,22 @@
 
 .PHONY: supply-points check-supply-points check-supply-points-selftest check-tm2 check-tm2-selftest
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR := $(SET_DIR)/checks
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-TOP_FINAL := $(BUILD)/eqam_top/layout/6_final
-PART_FINAL := $(BUILD)/eqam_part/layout/6_final
+TOP_FINAL := $(BUILD)/$(TOP)/layout/6_final
+PART_FINAL := $(BUILD)/$(PART)/layout/6_final
 
 # supply points
 # The partition's ir check is fed where the top's TopMetal2 straps cross its TopMetal1 pins, so the
 # fragment follows the top's layout and must be made again after the top is routed again.
 # SUPPLY_COPY is the copy whose points gave the largest drop of the four.
 SUPPLY_COPY ?= u_part3
-SUPPLY_FRAGMENT := signoff/eqam_part.supply.toml
+SUPPLY_FRAGMENT := signoff/$(PART).supply.toml
 
 supply-points:
 	$(PYTHON) scripts/supply_points.py --top $(TOP_FINAL).def --part $(PART_FINAL).def \
-	    --instance $(SUPPLY_COPY) --out $(SUPPLY_FRAGMENT)
-	signoff validate signoff/eqam_part.toml
+	    --master $(PART) --instance $(SUPPLY_COPY) --out $(SUPPLY_FRAGMENT)
+	signoff validate signoff/$(PART).toml
 
 # make signoff solves the partition's drop only at points that the top it has just built gives.
 SUPPLY_CHECK := $(CHECKS_DIR)/supply
@@ -26,8 +26,8 @@ SUPPLY_CHECK := $(CHECKS_DIR)/supply
 define compare_supply
 	@mkdir -p $(SUPPLY_CHECK)
 	$(PYTHON) scripts/supply_points.py --top $(TOP_FINAL).def --part $(PART_FINAL).def \
-	    --instance $(SUPPLY_COPY) --out $(SUPPLY_CHECK)/eqam_part.supply.toml > $(SUPPLY_CHECK)/supply_points.log
-	@diff -u $(1) $(SUPPLY_CHECK)/eqam_part.supply.toml > $(SUPPLY_CHECK)/supply.diff \
+	    --master $(PART) --instance $(SUPPLY_COPY) --out $(SUPPLY_CHECK)/$(PART).supply.toml > $(SUPPLY_CHECK)/supply_points.log
+	@diff -u $(1) $(SUPPLY_CHECK)/$(PART).supply.toml > $(SUPPLY_CHECK)/supply.diff \
 	    || { head -n 20 $(SUPPLY_CHECK)/supply.diff; echo "check-supply-points: $(1) differs from the points of the top just built; run make supply-points and commit it" >&2; exit 1; }
 	@echo "check-supply-points: $(1) equals the points of $(TOP_FINAL).def"
 endef

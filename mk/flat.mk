@@ -2,22 +2,24 @@
 
 .PHONY: flat-timing clock-report flat-timing-selftest
 
-FLAT_DIR := $(BUILD)/flat
+FLAT_DIR := $(SET_DIR)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 FLAT_CLOCK_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 
 # worst setup and hold of each level over its modes and corners, as runs/signoff.csv records them;
 # a flat class below them is marked in the summary
-FLAT_LEVEL_SLACK := eqam_part {1.005 0.091} eqam_top {2.118 0.086}
+FLAT_LEVEL_SLACK_eqam := eqam_part {1.005 0.091} eqam_top {2.118 0.086}
+FLAT_LEVEL_SLACK_eqam16 :=
+FLAT_LEVEL_SLACK := $(FLAT_LEVEL_SLACK_$(SET))
 
 # inputs that the design never reads, so they end untimed; the same as the top's sign-off allows
 FLAT_UNREAD_INPUTS := ahb_htrans[0]
 
-FLAT_ENV = FLAT_BUILD=$(BUILD) FLAT_LEVEL_SLACK="$(FLAT_LEVEL_SLACK)" FLAT_UNREAD_INPUTS="$(FLAT_UNREAD_INPUTS)"
+FLAT_ENV = FLAT_BUILD=$(BUILD) FLAT_PART=$(PART) FLAT_TOP=$(TOP) FLAT_LEVEL_SLACK="$(FLAT_LEVEL_SLACK)" FLAT_UNREAD_INPUTS="$(FLAT_UNREAD_INPUTS)"
 
 # The hand-off's parasitics, which carry the kit's via resistance as sign-off's do.
-FLAT_SPEFS := $(foreach level,eqam_part eqam_top,$(foreach corner,$(FLAT_CORNERS),$(BUILD)/handoff/$(level)/$(level)_$(corner).spef))
+FLAT_SPEFS := $(foreach level,$(PART) $(TOP),$(foreach corner,$(FLAT_CORNERS),$(BUILD)/handoff/$(level)/$(level)_$(corner).spef))
 
 # every mode and corner, and the table of their worst slacks
 flat-timing: $(FLAT_SPEFS)
@@ -56,20 +58,20 @@ clock-report: $(FLAT_SPEFS)
 # The flat check must fail on a core clock cut to 4 ns and on a partition without its SPEF.
 FLAT_SELFTEST_DIR := $(FLAT_DIR)/selftest
 flat-timing-selftest: $(FLAT_SPEFS)
-	@rm -rf $(FLAT_SELFTEST_DIR); mkdir -p $(FLAT_SELFTEST_DIR)/build/eqam_part/layout $(FLAT_SELFTEST_DIR)/build/handoff
+	@rm -rf $(FLAT_SELFTEST_DIR); mkdir -p $(FLAT_SELFTEST_DIR)/build/$(PART)/layout $(FLAT_SELFTEST_DIR)/build/handoff
 	@if $(FLAT_ENV) FLAT_CORE_PERIOD=4 FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_OUT=$(FLAT_SELFTEST_DIR)/period \
 	        $(call TIME_SCRIPT,scripts/flat_timing.tcl) > $(FLAT_SELFTEST_DIR)/period.log 2>&1; then \
 	    echo "flat-timing-selftest: a 4 ns core clock passed"; exit 1; fi; \
 	grep -q "FAIL (negative setup slack" $(FLAT_SELFTEST_DIR)/period/verdict.txt || { \
 	    echo "flat-timing-selftest: a 4 ns core clock failed for another reason"; cat $(FLAT_SELFTEST_DIR)/period.log; exit 1; }; \
 	head -1 $(FLAT_SELFTEST_DIR)/period/verdict.txt
-	@ln -s $(abspath $(BUILD))/tech $(abspath $(BUILD))/eqam_top $(FLAT_SELFTEST_DIR)/build/
-	@ln -s $(abspath $(BUILD))/handoff/eqam_top $(FLAT_SELFTEST_DIR)/build/handoff/
-	@ln -s $(abspath $(BUILD))/eqam_part/layout/6_final.v $(FLAT_SELFTEST_DIR)/build/eqam_part/layout/
-	@if FLAT_BUILD=$(FLAT_SELFTEST_DIR)/build FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_OUT=$(FLAT_SELFTEST_DIR)/spef \
+	@ln -s $(abspath $(BUILD))/tech $(abspath $(BUILD))/$(TOP) $(FLAT_SELFTEST_DIR)/build/
+	@ln -s $(abspath $(BUILD))/handoff/$(TOP) $(FLAT_SELFTEST_DIR)/build/handoff/
+	@ln -s $(abspath $(BUILD))/$(PART)/layout/6_final.v $(FLAT_SELFTEST_DIR)/build/$(PART)/layout/
+	@if FLAT_BUILD=$(FLAT_SELFTEST_DIR)/build FLAT_PART=$(PART) FLAT_TOP=$(TOP) FLAT_MODE=func FLAT_CORNER=slow_1p08V_125C FLAT_OUT=$(FLAT_SELFTEST_DIR)/spef \
 	        $(call TIME_SCRIPT,scripts/flat_timing.tcl) > $(FLAT_SELFTEST_DIR)/spef.log 2>&1; then \
 	    echo "flat-timing-selftest: a partition without SPEF passed"; exit 1; fi; \
-	grep -q "FAIL (missing input .*handoff/eqam_part/eqam_part_slow_1p08V_125C.spef" $(FLAT_SELFTEST_DIR)/spef/verdict.txt || { \
+	grep -q "FAIL (missing input .*handoff/$(PART)/$(PART)_slow_1p08V_125C.spef" $(FLAT_SELFTEST_DIR)/spef/verdict.txt || { \
 	    echo "flat-timing-selftest: a partition without SPEF failed for another reason"; cat $(FLAT_SELFTEST_DIR)/spef.log; exit 1; }; \
 	head -1 $(FLAT_SELFTEST_DIR)/spef/verdict.txt
 	@echo "flat-timing-selftest: both bad inputs failed as expected"

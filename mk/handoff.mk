@@ -4,7 +4,9 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_LEVELS := eqam_part eqam_top
+# the read-back table and manifest of the set; each level has a folder of its own
+HANDOFF_INDEX := $(HANDOFF_DIR)$(if $(filter eqam,$(SET)),,/$(SET))
+HANDOFF_LEVELS := $(PART) $(TOP)
 HANDOFF_MODES := func shift
 HANDOFF_READBACK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_SIGNOFF := $(BUILD)/signoff
@@ -118,8 +120,8 @@ $(HANDOFF_WORK)/readback/$(1)/$(3)/$(4)/$(5).txt: $(HANDOFF_WORK)/$(1)/readback.
 	  || { tail -n 20 $$(@D)/$(5).log; echo "handoff: read-back of $(1) $(3) $(4) with the $(5) SDC failed, see $$(@D)/$(5).log"; exit 1; }
 endef
 
-HANDOFF_BLOCK_eqam_part :=
-HANDOFF_BLOCK_eqam_top := eqam_part
+HANDOFF_BLOCK_$(PART) :=
+HANDOFF_BLOCK_$(TOP) := $(PART)
 HANDOFF_FILES :=
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(HANDOFF_BLOCK_$(level)))))
 
@@ -133,15 +135,17 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 $(HANDOFF_WORK)/summary.stamp: FORCE
 	$(call content_stamp,$@,scripts/handoff.py scripts/check_withdrawn.py,)
 
-$(HANDOFF_DIR)/readback.txt: $(foreach run,$(HANDOFF_RUNS),$(run)/project.txt $(run)/written.txt) $(HANDOFF_WORK)/summary.stamp
+$(HANDOFF_INDEX)/readback.txt: $(foreach run,$(HANDOFF_RUNS),$(run)/project.txt $(run)/written.txt) $(HANDOFF_WORK)/summary.stamp
+	@mkdir -p $(@D)
 	@$(PYTHON) scripts/handoff.py readback --table $@ --tolerance-pct $(HANDOFF_TOLERANCE_PCT) --clock $(HANDOFF_CLOCK) $(HANDOFF_RUNS)
 
-$(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_FILES) $(HANDOFF_WORK)/summary.stamp
+$(HANDOFF_INDEX)/MANIFEST.sha256: $(HANDOFF_FILES) $(HANDOFF_WORK)/summary.stamp
+	@mkdir -p $(@D)
 	@$(PYTHON) scripts/handoff.py manifest --out $@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))
 
 # make signoff checks the build for the withdrawn SRAM before the hand-off exists, so the hand-off
 # checks its own folder once it is complete.
-handoff: $(HANDOFF_DIR)/MANIFEST.sha256 $(HANDOFF_DIR)/readback.txt \
+handoff: $(HANDOFF_INDEX)/MANIFEST.sha256 $(HANDOFF_INDEX)/readback.txt \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/signoff_spef.txt)
 	$(PYTHON) scripts/check_withdrawn.py $(HANDOFF_DIR)
 
@@ -154,18 +158,18 @@ define handoff_expect
 endef
 
 # $(call handoff_selftest_session,SDC,FIGURES): the partition timed in func at the slow corner under SDC
-handoff_selftest_session = $(HANDOFF_ENV) DESIGN=eqam_part HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C \
-  HANDOFF_KIND=written HANDOFF_CLOCK=$(HANDOFF_CLOCK) HANDOFF_NETLIST=$(HANDOFF_DIR)/eqam_part/eqam_part.v \
-  HANDOFF_SPEF=$(HANDOFF_DIR)/eqam_part/eqam_part_slow_1p08V_125C.spef HANDOFF_BLOCK_LIBS= HANDOFF_SDC=$(1) \
+handoff_selftest_session = $(HANDOFF_ENV) DESIGN=$(PART) HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C \
+  HANDOFF_KIND=written HANDOFF_CLOCK=$(HANDOFF_CLOCK) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(PART)/$(PART).v \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/$(PART)/$(PART)_slow_1p08V_125C.spef HANDOFF_BLOCK_LIBS= HANDOFF_SDC=$(1) \
   HANDOFF_FIGURES=$(2) $(call TIME_SCRIPT,scripts/handoff/readback.tcl) > $(2:.txt=.log) 2>&1
 
 # The read-back must fail on a written SDC without its output delays and on one with a shorter
 # core clock, and must not pass an unfinished report. The project's own SDC is no plain SDC.
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
-HANDOFF_SELFTEST_RUN := $(HANDOFF_WORK)/readback/eqam_part/func/slow_1p08V_125C
-HANDOFF_SELFTEST_SDC := $(HANDOFF_DIR)/eqam_part/eqam_part_func.sdc
+HANDOFF_SELFTEST_RUN := $(HANDOFF_WORK)/readback/$(PART)/func/slow_1p08V_125C
+HANDOFF_SELFTEST_SDC := $(HANDOFF_DIR)/$(PART)/$(PART)_func.sdc
 
-handoff-sdc-selftest: $(HANDOFF_DIR)/readback.txt
+handoff-sdc-selftest: $(HANDOFF_INDEX)/readback.txt
 	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST)
 	@grep -v '^set_output_delay' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/no_outputs.sdc
 	@sed 's/^\(create_clock -name core_clk -period\) [0-9.]*/\1 8.000000/' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/period.sdc
@@ -182,7 +186,7 @@ handoff-sdc-selftest: $(HANDOFF_DIR)/readback.txt
 	$(call handoff_expect,2,missing or unfinished,$(HANDOFF_SELFTEST)/unfinished.compare, \
 	  $(PYTHON) scripts/handoff.py compare --project $(HANDOFF_SELFTEST_RUN)/project.txt --written $(HANDOFF_SELFTEST)/unfinished.txt)
 	$(call handoff_expect,1,source is no SDC command,$(HANDOFF_SELFTEST)/project_sdc.lint, \
-	  $(PYTHON) scripts/handoff.py sdc constraints/eqam_part.sdc)
+	  $(PYTHON) scripts/handoff.py sdc constraints/$(PART).sdc)
 	@echo "handoff-sdc-selftest: every bad input failed as expected"
 
 # The other checks must fail on an abstract without obstructions, on a netlist with supplies given
@@ -191,20 +195,20 @@ HANDOFF_CHECKS_SELFTEST := $(HANDOFF_WORK)/checks_selftest
 
 handoff-checks-selftest: $(HANDOFF_FILES)
 	@rm -rf $(HANDOFF_CHECKS_SELFTEST); mkdir -p $(HANDOFF_CHECKS_SELFTEST)/layout $(HANDOFF_CHECKS_SELFTEST)/spef
-	@ln -s $(foreach file,6_final.def 6_final.gds $(foreach corner,$(TECH_CORNERS),eqam_part_$(corner).lib), \
-	  $(abspath $(BUILD))/eqam_part/layout/$(file)) $(HANDOFF_CHECKS_SELFTEST)/layout/
-	@sed '/^  OBS/,/^  END$$/d' $(BUILD)/eqam_part/layout/eqam_part.lef > $(HANDOFF_CHECKS_SELFTEST)/layout/eqam_part.lef
+	@ln -s $(foreach file,6_final.def 6_final.gds $(foreach corner,$(TECH_CORNERS),$(PART)_$(corner).lib), \
+	  $(abspath $(BUILD))/$(PART)/layout/$(file)) $(HANDOFF_CHECKS_SELFTEST)/layout/
+	@sed '/^  OBS/,/^  END$$/d' $(BUILD)/$(PART)/layout/$(PART).lef > $(HANDOFF_CHECKS_SELFTEST)/layout/$(PART).lef
 	$(call handoff_expect,1,no obstruction,$(HANDOFF_CHECKS_SELFTEST)/views.log, \
-	  $(KLAYOUT_PYTHON) scripts/handoff.py views --design eqam_part --layout $(HANDOFF_CHECKS_SELFTEST)/layout \
+	  $(KLAYOUT_PYTHON) scripts/handoff.py views --design $(PART) --layout $(HANDOFF_CHECKS_SELFTEST)/layout \
 	  --out $(HANDOFF_CHECKS_SELFTEST)/out --corners $(TECH_CORNERS) --tech-lef $(TECH_LEF) --macros $(TECH_MACROS) \
 	  --allow-empty '$(GDS_ALLOW_EMPTY)')
 	$(call handoff_expect,1,names a supply,$(HANDOFF_CHECKS_SELFTEST)/netlists.log, \
-	  $(PYTHON) scripts/handoff.py netlists --flow $(BUILD)/eqam_part/layout/6_final.v --logical $(HANDOFF_DIR)/eqam_part/eqam_part.pg.v \
-	  --supplies $(HANDOFF_DIR)/eqam_part/eqam_part.pg.v --physical $(HANDOFF_WORK)/eqam_part/physical.txt)
+	  $(PYTHON) scripts/handoff.py netlists --flow $(BUILD)/$(PART)/layout/6_final.v --logical $(HANDOFF_DIR)/$(PART)/$(PART).pg.v \
+	  --supplies $(HANDOFF_DIR)/$(PART)/$(PART).pg.v --physical $(HANDOFF_WORK)/$(PART)/physical.txt)
 	@for pair in slow_1p08V_125C:fast_1p32V_m40C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:slow_1p08V_125C; do \
-	  ln -s $(abspath $(HANDOFF_DIR))/eqam_part/eqam_part_$${pair#*:}.spef $(HANDOFF_CHECKS_SELFTEST)/spef/eqam_part_$${pair%:*}.spef; \
+	  ln -s $(abspath $(HANDOFF_DIR))/$(PART)/$(PART)_$${pair#*:}.spef $(HANDOFF_CHECKS_SELFTEST)/spef/$(PART)_$${pair%:*}.spef; \
 	done
-	$(call handoff_expect,1,counts capacitance in 0.88 pF,$(HANDOFF_CHECKS_SELFTEST)/parasitics.log, \
-	  $(PYTHON) scripts/handoff.py parasitics --design eqam_part --ours $(HANDOFF_CHECKS_SELFTEST)/spef \
-	  --signoff $(HANDOFF_SIGNOFF)/eqam_part/parasitics --corners $(TECH_CORNERS) --out $(HANDOFF_CHECKS_SELFTEST)/parasitics.txt)
+	$(call handoff_expect,1,counts capacitance in,$(HANDOFF_CHECKS_SELFTEST)/parasitics.log, \
+	  $(PYTHON) scripts/handoff.py parasitics --design $(PART) --ours $(HANDOFF_CHECKS_SELFTEST)/spef \
+	  --signoff $(HANDOFF_SIGNOFF)/$(PART)/parasitics --corners $(TECH_CORNERS) --out $(HANDOFF_CHECKS_SELFTEST)/parasitics.txt)
 	@echo "handoff-checks-selftest: every bad input failed as expected"

@@ -2,7 +2,7 @@
 
 .PHONY: scan-shift-part scan-shift-top
 
-SCAN_DIR := $(BUILD)/dft
+SCAN_DIR := $(SET_DIR)/dft
 SCAN_THREADS ?= 4
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
 SCAN_LIBERTY = $(LIB_SLOW)
@@ -24,8 +24,8 @@ endef
 scan-shift-part scan-shift-top: SIM_THREADS = $(SCAN_THREADS)
 
 scan-shift-part: $(SCAN_PART_NETLIST)
-	$(call scan_shift,eqam_part,$(SCAN_PART_NETLIST),eqam_part=$(SCAN_PART_REPORT),core_clk,scan_en=1 test_mode=1 rst_n=1)
+	$(call scan_shift,$(PART),$(SCAN_PART_NETLIST),$(PART)=$(SCAN_PART_REPORT),core_clk,scan_en=1 test_mode=1 rst_n=1)
 
 # The partitions' chains are checked again here, through the top's wiring of bits 4p+i.
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST)
-	$(call scan_shift,eqam_top,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),eqam_part=$(SCAN_PART_REPORT) eqam_top=$(SCAN_TOP_REPORT),core_clk hclk,scan_en=1 test_mode=1 rst_n=1 hresetn=1)
+	$(call scan_shift,$(TOP),$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(PART)=$(SCAN_PART_REPORT) $(TOP)=$(SCAN_TOP_REPORT),core_clk hclk,scan_en=1 test_mode=1 rst_n=1 hresetn=1)

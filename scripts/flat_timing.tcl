@@ -1,4 +1,4 @@
-# Flat timing of eqam_top with its four partitions as routed netlists, one mode and corner a session
+# Flat timing of a top with its four partitions as routed netlists, one mode and corner a session
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -41,11 +41,13 @@ if {$corner ni $tech_corners} {
     fail "corner $corner is not one of $tech_corners"
     finish
 }
-set partition_netlist $build/eqam_part/layout/6_final.v
-set top_netlist $build/eqam_top/layout/6_final.v
-set partition_spef $build/handoff/eqam_part/eqam_part_$corner.spef
-set top_spef $build/handoff/eqam_top/eqam_top_$corner.spef
-set sdc constraints/eqam_top.sdc
+set part_level [expr {[info exists ::env(FLAT_PART)] ? $::env(FLAT_PART) : "eqam_part"}]
+set top_level [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "eqam_top"}]
+set partition_netlist $build/$part_level/layout/6_final.v
+set top_netlist $build/$top_level/layout/6_final.v
+set partition_spef $build/handoff/$part_level/${part_level}_$corner.spef
+set top_spef $build/handoff/$top_level/${top_level}_$corner.spef
+set sdc constraints/$top_level.sdc
 foreach file [concat $libs($corner) $partition_netlist $top_netlist $partition_spef $top_spef $sdc] {
     if {![file readable $file]} {
         fail "missing input $file"
@@ -62,7 +64,7 @@ foreach library $libs($corner) {
 }
 read_verilog $partition_netlist
 read_verilog $top_netlist
-link_design eqam_top
+link_design $top_level
 set partitions [lsort [lmap cell [get_cells u_part*] { get_full_name $cell }]]
 if {[llength $partitions] != 4} {
     fail "expected four partitions u_part0..u_part3, found [llength $partitions]"
@@ -218,7 +220,7 @@ if {"timing" in $checks} {
         dict for {class slacks} $class_slack($kind) {
             set least [tcl::mathfunc::min {*}$slacks]
             set line "class_${kind} $class [format %.3f $least] paths [llength $slacks]"
-            set level [expr {$class eq "part" ? "eqam_part" : "eqam_top"}]
+            set level [expr {$class eq "part" ? $part_level : $top_level}]
             if {[dict exists $level_slack $level]} {
                 set figure [lindex [dict get $level_slack $level] [expr {$kind eq "setup" ? 0 : 1}]]
                 if {$least < $figure} {
