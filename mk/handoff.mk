@@ -4,8 +4,8 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-# the read-back table and manifest of the set; each level has a folder of its own
-HANDOFF_INDEX := $(HANDOFF_DIR)$(if $(filter eqam,$(SET)),,/$(SET))
+# the read-back table and manifest of the set, beside the levels' own folders
+HANDOFF_SUFFIX := $(if $(filter eqam,$(SET)),,_$(SET))
 HANDOFF_LEVELS := $(PART) $(TOP)
 HANDOFF_MODES := func shift
 HANDOFF_READBACK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -135,17 +135,15 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 $(HANDOFF_WORK)/summary.stamp: FORCE
 	$(call content_stamp,$@,scripts/handoff.py scripts/check_withdrawn.py,)
 
-$(HANDOFF_INDEX)/readback.txt: $(foreach run,$(HANDOFF_RUNS),$(run)/project.txt $(run)/written.txt) $(HANDOFF_WORK)/summary.stamp
-	@mkdir -p $(@D)
+$(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt: $(foreach run,$(HANDOFF_RUNS),$(run)/project.txt $(run)/written.txt) $(HANDOFF_WORK)/summary.stamp
 	@$(PYTHON) scripts/handoff.py readback --table $@ --tolerance-pct $(HANDOFF_TOLERANCE_PCT) --clock $(HANDOFF_CLOCK) $(HANDOFF_RUNS)
 
-$(HANDOFF_INDEX)/MANIFEST.sha256: $(HANDOFF_FILES) $(HANDOFF_WORK)/summary.stamp
-	@mkdir -p $(@D)
+$(HANDOFF_DIR)/MANIFEST$(HANDOFF_SUFFIX).sha256: $(HANDOFF_FILES) $(HANDOFF_WORK)/summary.stamp
 	@$(PYTHON) scripts/handoff.py manifest --out $@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))
 
 # make signoff checks the build for the withdrawn SRAM before the hand-off exists, so the hand-off
 # checks its own folder once it is complete.
-handoff: $(HANDOFF_INDEX)/MANIFEST.sha256 $(HANDOFF_INDEX)/readback.txt \
+handoff: $(HANDOFF_DIR)/MANIFEST$(HANDOFF_SUFFIX).sha256 $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/signoff_spef.txt)
 	$(PYTHON) scripts/check_withdrawn.py $(HANDOFF_DIR)
 
@@ -169,7 +167,7 @@ HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 HANDOFF_SELFTEST_RUN := $(HANDOFF_WORK)/readback/$(PART)/func/slow_1p08V_125C
 HANDOFF_SELFTEST_SDC := $(HANDOFF_DIR)/$(PART)/$(PART)_func.sdc
 
-handoff-sdc-selftest: $(HANDOFF_INDEX)/readback.txt
+handoff-sdc-selftest: $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt
 	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST)
 	@grep -v '^set_output_delay' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/no_outputs.sdc
 	@sed 's/^\(create_clock -name core_clk -period\) [0-9.]*/\1 8.000000/' $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_SELFTEST)/period.sdc

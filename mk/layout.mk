@@ -78,7 +78,9 @@ endef
 PART_FLOORPLAN_INPUTS := $(PART_NETLIST) $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) \
   flow/$(PART)/floorplan.tcl flow/$(PART)/pdn.tcl
 PART_PLACE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) flow/$(PART)/place.tcl
-PART_CTS_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/clock.tcl flow/$(PART)/cts.tcl
+# the derivative's trees are repaired for clock slew, which release 1.0 does not constrain
+CLOCK_REPAIR := $(if $(filter eqam,$(SET)),,flow/common/clock_repair.tcl)
+PART_CTS_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/clock.tcl $(CLOCK_REPAIR) flow/$(PART)/cts.tcl
 PART_GROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/$(PART)/groute.tcl
 PART_ROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/$(PART)/route.tcl
 PART_ECO_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/eco.tcl flow/$(PART)/eco.tcl
@@ -121,7 +123,7 @@ eco-part: $(PART_LAYOUT)/6_final.def
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) \
   flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl
 TOP_PLACE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) flow/$(TOP)/place.tcl
-TOP_CTS_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/clock.tcl flow/$(TOP)/cts.tcl
+TOP_CTS_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/clock.tcl $(CLOCK_REPAIR) flow/$(TOP)/cts.tcl
 TOP_GROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/$(TOP)/groute.tcl
 TOP_ROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/$(TOP)/route.tcl
 TOP_ECO_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/eco.tcl flow/common/pin_diodes.tcl flow/$(TOP)/eco.tcl

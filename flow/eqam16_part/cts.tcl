@@ -5,6 +5,7 @@ set timing_corners {slow_1p08V_125C fast_1p32V_m40C}
 source $script_dir/../common/read_design.tcl
 source $script_dir/../common/reports.tcl
 source $script_dir/../common/clock.tcl
+source $script_dir/../common/clock_repair.tcl
 source $script_dir/../common/repair.tcl
 
 set signal_layers Metal2-Metal5
@@ -48,6 +49,11 @@ if {$sram_lead eq {}} {
 set sram_lead [expr {$sram_lead - 0.001}]
 puts [format "cts: SRAM clocks joined %.3f ns ahead of the registers' mean arrival" $sram_lead]
 hang_macro_clocks $sram_clocks core_clk $sram_lead sg13g2_buf_8
+
+# Every pin of the tree is held to 0.25 ns at the slow corner, and the estimate before routing is
+# given a tenth in hand.
+set slew_aim 0.225
+repair_clock_slew $slew_aim
 detailed_placement
 estimate_parasitics -placement
 
@@ -70,6 +76,7 @@ write_settings $layout_dir/3_cts.settings [dict create \
   cts_buffer_distance_um $buffer_distance \
   cts_max_skew_ns $max_skew \
   sram_clock_lead_ns $sram_lead \
+  clock_slew_aim_ns $slew_aim \
   hold_margin_ns $hold_margin]
 write_stage 3_cts
 puts "cts: $stage_summary(3_cts)"
