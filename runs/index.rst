@@ -107,3 +107,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - 0 / 0
      - 0 / 0
      - 315,245 / 363,900
+   * - :doc:`2026-12-26-derivative-first-synthesis`
+     - eqam16 part / top
+     - synthesis
+     - +1.183 / +1.218
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 309,926 / 302,880
