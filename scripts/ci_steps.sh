@@ -21,6 +21,7 @@ run_step() {
     fi
 }
 
+# release 1.0
 function_lane() {
     run_step model make model-test
     run_step signoff_top_function signoff run signoff/eqam_top.toml --only lock,design,bench,coverage,mutants
@@ -42,11 +43,34 @@ layout_lane() {
     run_step tm2_selftest make check-tm2-selftest
 }
 
-function_lane &
-function_pid=$!
-layout_lane &
-layout_pid=$!
-wait $function_pid $layout_pid
+# sixteen-channel derivative
+derivative_function_lane() {
+    run_step eqam16_signoff_top_function signoff run signoff/eqam16_top.toml --only lock,design,bench,coverage,mutants
+    run_step eqam16_signoff_part_function signoff run signoff/eqam16_part.toml --only lock,design,bench
+}
+
+derivative_layout_lane() {
+    run_step eqam16_synth_part make synth-part SET=eqam16
+    run_step eqam16_outline_selftest make check-outline-selftest-part SET=eqam16
+    run_step eqam16_place_part make ci-place-part SET=eqam16
+    run_step eqam16_equiv_part make equiv-part-placed SET=eqam16
+    run_step eqam16_early_part make early-part SET=eqam16
+    run_step eqam16_floorplan_check make check-floorplan-part SET=eqam16
+    run_step eqam16_scan_shift_part make scan-shift-part SET=eqam16
+    run_step eqam16_xcheck make xcheck SET=eqam16
+    run_step eqam16_synth_top make synth-top SET=eqam16
+    run_step eqam16_early_top make early-top SET=eqam16
+}
+
+# The library set is written once before the lanes, which would otherwise write it side by side.
+run_step tech make tech
+
+pids=()
+for lane in function_lane layout_lane derivative_function_lane derivative_layout_lane; do
+    $lane &
+    pids+=($!)
+done
+wait "${pids[@]}"
 
 passed=$(grep -l '^pass' "$logs"/*.status 2>/dev/null | wc -l)
 failed=$(grep -l '^fail' "$logs"/*.status 2>/dev/null | wc -l)

@@ -27,18 +27,20 @@ set back_gap 30.0
 set slot 100.0
 
 # Outline
-# Two banks and the context SRAM with its gap and slot set the width. The height gives the cells
-# the starting utilization over the core less the SRAMs and their keep-outs.
+# The outline is fixed at the figure that the specification derives at RTL freeze: 2 to 1, with the
+# cells at the starting utilization over the core less the SRAMs and their keep-outs. Two banks and
+# the context SRAM with its gap and slot must fit the width. A netlist whose cells no longer fit
+# stops here.
 set site_width 0.48
 set row_height 3.78
+set core_width 1950.24
+set core_height 975.24
 set target_utilization 0.52
 set cell_area [cell_area_with_scan]
 set corner_bank [expr {($bank_width + $halo) * ($bank_height + $halo)}]
 set blocked [expr {$channels * $corner_bank + ($back_gap + $context_depth + $halo) * ($context_length + $halo)}]
 set needed [expr {$cell_area / $target_utilization + $blocked}]
 set least_width [expr {2 * $bank_width + $back_gap + $context_depth + $slot}]
-set core_width [expr {$site_width * ceil(max($least_width, sqrt(2.0 * $needed)) / $site_width)}]
-set core_height [expr {$row_height * ceil($needed / $core_width / $row_height)}]
 set channel_height [expr {$core_height - 2 * $bank_height}]
 puts [format "floorplan: %d channels, %.0f um2 of cells with scan flops, core %.2f x %.2f um, channel %.2f um" \
   $channels $cell_area $core_width $core_height $channel_height]

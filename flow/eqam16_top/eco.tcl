@@ -1,0 +1,89 @@
+# Top ECO: repair on extracted wires, routing of what changed, fill and checks
+
+set script_dir [file dirname [info script]]
+set timing_corners {slow_1p08V_125C fast_1p32V_m40C}
+source $script_dir/../common/read_design.tcl
+source $script_dir/../common/reports.tcl
+source $script_dir/../common/repair.tcl
+source $script_dir/../common/eco.tcl
+source $script_dir/../common/pin_diodes.tcl
+set ::clock_tree_built 1
+read_constraints func
+
+set signal_layers Metal2-TopMetal1
+set_routing_layers -signal $signal_layers
+extract_for_timing $rcx_rules
+report_timed_stage 6_eco_before
+
+set before [net_pins]
+
+# Antenna diodes at the partitions' inputs
+# The partition's view gives each input's gate area at Metal5, where the gate joins the pin inside
+# the partition. Sign-off's antenna check counts that area against top-level wire on every layer,
+# and the router's own check does not, so a run of Metal4 into one pin failed there alone. Every
+# partition input whose top-level wire could by itself pass 80% of the ratio limit on a 0.2 um
+# wide layer gets a diode beside its pin.
+set antenna_ratio 200.0
+set wire_width 0.2
+set gate_areas [block_gate_areas [lindex $::env(BLOCK_LEFS) 0]]
+set protected {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {![dict exists $gate_areas $pin]} {
+      error "eco: the partition's view gives input $pin no gate area"
+    }
+    set wire_area [expr {[ord::dbu_to_microns [[$net getWire] getLength]] * $wire_width}]
+    if {$wire_area > 0.8 * $antenna_ratio * [dict get $gate_areas $pin]} {
+      lappend protected $iterm
+    }
+  }
+}
+set faulted [lsort -unique [tool_hook wiring_faults]]
+remove_fillers
+global_route -start_incremental
+set hold_margin 0.05
+repair_both_modes $hold_margin
+set locked [lock_placed_cells]
+set diodes [place_pin_diodes $protected sg13g2_antennanp 14.4]
+detailed_placement
+release_cells $locked
+set rerouted [destroy_changed_wires $before]
+foreach name $faulted {
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $diodes] diodes at partition inputs, $rerouted changed nets and [llength $faulted] nets with wiring faults go to the router again"
+
+detailed_route -output_drc $layout_dir/reports/6_final_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supplies
+check_port_buffers
+set markers [check_route_stage 6_final]
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_stage 6_final
+write_verilog $layout_dir/6_final.v
+extract_for_timing $rcx_rules
+report_timed_stage 6_final
+write_settings $layout_dir/6_final.settings [dict create \
+  signal_layers $signal_layers \
+  hold_margin_ns $hold_margin \
+  rerouted_nets $rerouted \
+  pin_diodes [llength $diodes]]
+puts "eco: $stage_summary(6_final), $route_summary(6_final)"
+if {$markers > 0} {
+  error "eco: $markers router violations are left, see reports/6_final_drc_check.rpt"
+}
