@@ -92,3 +92,102 @@ Clocks
 ------
 
 ``core_clk`` and ``hclk`` enter at the west edge. Each partition has its own ``core_clk`` tree, built with the SRAM clock pins early where the read path gains from it, and the top's tree is balanced against the insertion delay that the partition's timing views give. IHP's fanout limit of 8 also binds the clock buffers. The clock trees, routing and their figures are recorded in ``runs/``.
+
+Sixteen-channel derivative
+--------------------------
+
+The derivative's partition ``eqam16_part`` holds four banks, so the south row carries two of them with the context SRAM between, and the context SRAM stands upright as the plan first intended. The top ``eqam16_top`` keeps release 1.0's arrangement of one column between two strips. Both outlines are fixed in their floorplan scripts at the figures derived below from the derivative's netlist at RTL freeze, and each floorplan stops when a netlist no longer fits.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+     - Pins face
+   * - bank 0 (``u_core.g_bank[0].u_bank.u_sram``)
+     - (0, 638.78)
+     - R0
+     - south, into the channel
+   * - bank 1
+     - (1,165.76, 638.78)
+     - R0
+     - south
+   * - bank 2
+     - (0, 0)
+     - MX
+     - north
+   * - bank 3
+     - (1,165.76, 0)
+     - MX
+     - north
+   * - context (``u_core.u_ctx.u_sram``)
+     - (814.56, 0)
+     - R90, 191.34 x 416.64 um
+     - east, into its slot
+
+The context SRAM keeps 30 um from bank 2 behind it, and its pins face east into a slot that holds its address and read-data registers. The south row needs 784.48 + 30 + 191.34 + 100 + 784.48 = 1,890.30 um with the slot at its planned 100 um. The outline comes out wider, so the slot is 159.86 um. Upright, the context SRAM stands 80 um higher than the banks, and the channel narrows there from 302 um to 222 um. The gap between banks 0 and 1 opens the channel northwards over 381 um, which is where most of the encoder places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cell area at floorplan, scan flops at their scan size
+     - 364,767 um2
+   * - SRAMs with keep-outs: 4 x 794.48 x 346.46 + (30 + 191.34 + 10) x (416.64 + 10)
+     - 1,199,721 um2
+   * - core area needed: 364,767 / 0.52 + 1,199,721
+     - 1,901,196 um2
+   * - outline at 2 to 1, on the site and row grid (fixed)
+     - 1,950.24 x 975.24 um, 1,901,952 um2
+   * - room left for a netlist change at 52%
+     - about 390 um2 of cells
+   * - channel between the rows, beside the context SRAM
+     - 302.32 um, 222.14 um
+   * - utilization at floorplan, placed
+     - 51.9%, 54.3%
+
+The pins follow release 1.0's partition: the stream, configuration, BIST, performance, clock, reset and scan pins on the west edge in the mouth of the channel, and the 36 symbol pins on the east edge in channel order from the north.
+
+Power grid of the upright context SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core grid is release 1.0's: Metal1 rails straight up to TopMetal1 straps every 37.8 um, which are the block's supply pins. The banks keep their Metal5 straps every 40 um across their upright Metal4 supply pins. Turned by R90, the context SRAM's Metal4 supply pins run east to west, parallel to Metal5, so Metal5 straps cannot cross them. The core's TopMetal1 straps already run north to south over it, about ten of them, and a macro grid for the context SRAM alone joins them to its Metal4 pins with stacked vias wherever they cross. ``VDD!`` lies only in the 38.8 um band along the pin edge, now the east edge, and one VDD strap at x = 996.4 um falls inside that band (967.1 to 1,005.9 um).
+
+The grid script then checks every Metal4 shape of every supply pin of every SRAM (``VDD!``, ``VDDARRAY!`` and ``VSS!``) for a via of its own net on it, and stops on the first without one. On the derivative's floorplan it found a via on all 904 shapes. A trial floorplan without the context SRAM's macro grid stopped at the check, on a ``VSS!`` shape of the context SRAM (``u_core.u_ctx.u_sram/VSS! has a Metal4 shape at (814.56 403.95 1005.90 406.76) with no via of VSS on it``).
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - column: 4 x 975.24 + 3 x 30, rounded up to the row grid
+     - 3,990.96 um, 3,991.68 um (1,056 rows)
+   * - width at 1.7 to 1 on the site grid (fixed)
+     - 2,348.16 um, 1.70 to 1
+   * - beside the column: 2,348.16 - 1,950.24
+     - 397.92 um
+   * - west strip and east strip
+     - 347.52 um and 50.40 um
+   * - partitions
+     - x = 347.52, ``u_part0`` at y = 3,015.72, ``u_part3`` at y = 0
+   * - cells at floorplan against the strips' rows
+     - 360,532 um2, 23.9% (limit 52%), 25.2% placed
+   * - west strip and east strip under placed cells
+     - 26.5% and 6.2%
+
+The height is set by the column and the width by the 1.7 to 1 shape, so only the split of the 397.92 um beside the column is free. Release 1.0's placed top had 28.3% of its 300 um west strip under cells and 2.6% of its 100 um east strip, and its global route ran short in the west strip where the nets converge on each partition's west pins. The east strip holds only the 144 symbol output registers with their port buffers and needs no vertical routing of its own, so it keeps 50 um and the west strip takes the rest. The 144 symbol pins sit on the east edge level with the partition pins that they face, in channel order from the north, about 7.9 um apart within a partition.
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's constraints hold every clock pin to 0.25 ns of transition at every corner. The tree builder aims its slew at the registers' clock pins only, so the flow repairs the rest after the tree is built: the driver of any clock net with a pin over 0.225 ns at the slow corner, in the placement estimate, takes the next buffer size, and at the top each clock port gets a ``sg13g2_buf_16`` beside its pin so that the port's own driver sees a short wire. In the partition this took the net that feeds the context SRAM's clock buffer from 0.343 ns to 0.194 ns. ``make clock-slew SET=eqam16`` reads every clock pin on the final layouts with the hand-off's parasitics.
+
+The partition's SRAM clocks are joined to the tree at the latest tree level that arrives at least 0.8 ns ahead of the registers' mean arrival. The tree's levels lie about 0.6 ns apart, more than the 0.3 ns window that release 1.0's join searches, so the derivative takes the level itself, which gives the banks a lead of about 1.4 ns.
