@@ -1,11 +1,22 @@
 # Top-level testbench: vectors from the reference model, the runs in the simulator
 
-BENCH_DIR := $(BUILD)/tb
+BENCH_DIR := $(SET_DIR)/tb
 BENCH_BIN := $(BENCH_DIR)/verilator/eqam_tb
 BENCH_THREADS ?= 4
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# The derivative takes the shared RTL with its own package and levels from rtl/$(SET)/, and the
+# bench's EQAM16 define gives it the derivative's size, top and vectors.
+ifeq ($(SET),eqam)
 BENCH_RTL = rtl/eqam_pkg.sv $(filter-out rtl/eqam_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_DEFINE :=
+VECTOR_DIR := tb/vectors
+else
+BENCH_RTL = rtl/$(SET)/eqam_pkg.sv $(filter-out rtl/eqam_pkg.sv rtl/eqam_top.sv,$(sort $(wildcard rtl/*.sv))) \
+    $(filter-out rtl/$(SET)/eqam_pkg.sv,$(sort $(wildcard rtl/$(SET)/*.sv)))
+BENCH_DEFINE := EQAM16
+VECTOR_DIR := tb/vectors16
+endif
 BENCH_MODELS = tests/units/top/sg13g2_slgcp_1.sv \
     $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv \
@@ -33,11 +44,11 @@ BENCH_4STATE_RUN ?= +test=registers
 .PHONY: vectors bench bench-build bench-4state bench-part
 
 vectors:
-	$(PYTHON) tb/gen_vectors.py --out tb/vectors
+	$(PYTHON) tb/gen_vectors.py --out $(VECTOR_DIR)$(if $(BENCH_DEFINE), --package rtl/$(SET)/eqam_pkg.sv)
 
 $(BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(BENCH_DIR)
-	@{ echo "+define+FUNCTIONAL"; printf '%s\n' $(BENCH_SOURCES); } > $@.new
+	@{ echo "+define+FUNCTIONAL";$(if $(BENCH_DEFINE), echo "+define+$(BENCH_DEFINE)";) printf '%s\n' $(BENCH_SOURCES); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 bench-build: $(BENCH_BIN)
@@ -77,13 +88,13 @@ bench-4state: $(BENCH_DIR)/files.f
 
 # Partition testbench: the reset pin in test mode and in functional mode, in the simulator. It takes
 # the partition's sources from its design file, as sign-off does.
-PART_BENCH_DIR := $(BUILD)/tb_part
-PART_BENCH_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/eqam_part.json"))["files"]))')
+PART_BENCH_DIR := $(SET_DIR)/tb_part
+PART_BENCH_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(PART).json"))["files"]))')
 PART_BENCH_RUNS := +seed=1 +seed=2
 
 $(PART_BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(PART_BENCH_DIR)
-	@{ echo "+define+FUNCTIONAL"; printf '%s\n' $(PART_BENCH_RTL) $(BENCH_MODELS) tb/eqam_part_tb.sv; } > $@.new
+	@{ echo "+define+FUNCTIONAL";$(if $(BENCH_DEFINE), echo "+define+$(BENCH_DEFINE)";) printf '%s\n' $(PART_BENCH_RTL) $(BENCH_MODELS) tb/eqam_part_tb.sv; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 bench-part: $(PART_BENCH_DIR)/files.f

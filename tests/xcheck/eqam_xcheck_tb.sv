@@ -36,7 +36,11 @@ module eqam_xcheck_tb;
   always #4.7615 core_clk = ~core_clk;
   always #10.0   hclk = ~hclk;
 
+`ifdef EQAM16
+  eqam16_top dut (.*);
+`else
   eqam_top dut (.*);
+`endif
 
   // control outputs must be known once both resets are over
   always @(posedge core_clk) begin
