@@ -51,8 +51,11 @@
       "tb/eqam_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "EQAM16"
+    ],
     "data": [
-      "tb/vectors"
+      "tb/vectors16"
     ],
     "seconds": 40,
     "instance": "dut.u_part0",

@@ -52,4 +52,5 @@ reason = "the top's core reset reaches the partition asynchronously and is relea
 [[extra_bench]]
 top = "eqam_part_tb"
 files = ["tb/eqam_part_tb.sv"]
+defines = ["EQAM16"]
 plusargs = ["+seed=1", "+seed=2"]
