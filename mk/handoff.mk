@@ -1,6 +1,6 @@
 # Hand-off of both levels from their final databases: GDS, abstract, Liberty, netlists, SPEF and SDC
 
-.PHONY: handoff handoff-sdc-selftest handoff-checks-selftest
+.PHONY: handoff handoff-set handoff-sdc-selftest handoff-checks-selftest
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -141,9 +141,13 @@ $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt: $(foreach run,$(HANDOFF_RUNS),$(ru
 $(HANDOFF_DIR)/MANIFEST$(HANDOFF_SUFFIX).sha256: $(HANDOFF_FILES) $(HANDOFF_WORK)/summary.stamp
 	@$(PYTHON) scripts/handoff.py manifest --out $@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))
 
-# make signoff checks the build for the withdrawn SRAM before the hand-off exists, so the hand-off
-# checks its own folder once it is complete.
-handoff: $(HANDOFF_DIR)/MANIFEST$(HANDOFF_SUFFIX).sha256 $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt \
+# Both sets, release 1.0 first. make signoff checks the build for the withdrawn SRAM before the
+# hand-off exists, so each set's hand-off checks the hand-off folder once it is complete.
+handoff:
+	$(MAKE) SET=eqam handoff-set
+	$(MAKE) SET=eqam16 handoff-set
+
+handoff-set: $(HANDOFF_DIR)/MANIFEST$(HANDOFF_SUFFIX).sha256 $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/signoff_spef.txt)
 	$(PYTHON) scripts/check_withdrawn.py $(HANDOFF_DIR)
 

@@ -1,4 +1,4 @@
-include = "signoff/eqam16_part.limits.toml"
+include = ["signoff/eqam16_part.limits.toml", "signoff/eqam16_part.supply.toml"]
 design = "designs/eqam16_part.json"
 
 [files]
