@@ -473,3 +473,14 @@ def test_command_line(tmp_path):
     expected = eqam_model.encode_channel(False, 2, eqam_model.random_packets(12, 4))
     assert labels == expected["labels"]
     assert need == expected["need"]
+
+
+# testbench vectors of both builds
+
+@pytest.mark.parametrize("package, folder", [("rtl/eqam_pkg.sv", "tb/vectors"),
+                                             ("rtl/eqam16/eqam_pkg.sv", "tb/vectors16")])
+def test_bench_vectors_are_current(tmp_path, package, folder):
+    subprocess.run([sys.executable, "tb/gen_vectors.py", "--out", str(tmp_path), "--package", package,
+                    "--only", "registers", "late", "reset_crossing"], cwd=ROOT, check=True, capture_output=True)
+    for path in sorted(tmp_path.iterdir()):
+        assert path.read_bytes() == (ROOT / folder / path.name).read_bytes(), path.name
