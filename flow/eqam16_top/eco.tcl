@@ -17,12 +17,22 @@ report_timed_stage 6_eco_before
 
 set before [net_pins]
 
-# Antenna diodes at the partitions' inputs
+set faulted [lsort -unique [tool_hook wiring_faults]]
+remove_fillers
+global_route -start_incremental
+set hold_margin 0.05
+repair_both_modes $hold_margin
+
+# Buffers at the partitions' inputs
 # The partition's view gives each input's gate area at Metal5, where the gate joins the pin inside
-# the partition. Sign-off's antenna check counts that area against top-level wire on every layer,
-# and the router's own check does not, so a run of Metal4 into one pin failed there alone. Every
-# partition input whose top-level wire could by itself pass 80% of the ratio limit on a 0.2 um
-# wide layer gets a diode beside its pin.
+# the partition. Sign-off's antenna check counts that area against top-level wire on every layer
+# below, and a diode beside the pin helps only where the router joins it below Metal5. On
+# u_part1/test_mode it joined the diode through Metal5 and the pin still failed at a ratio of 448.
+# Every partition input whose top-level wire could by itself pass 80% of the ratio limit on a
+# 0.2 um wide layer therefore gets a buffer beside its pin, which leaves the pin a few microns of
+# wire. The inputs are taken after the repair, because a repair can move a pin onto a new net
+# without wires, as it did with u_part1/test_mode. Such a net is measured by the half perimeter
+# of its pins.
 set antenna_ratio 200.0
 set wire_width 0.2
 set gate_areas [block_gate_areas [lindex $::env(BLOCK_LEFS) 0]]
@@ -33,26 +43,40 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [$net getWire] eq "NULL"} {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL"} {
       continue
     }
     set pin [[$iterm getMTerm] getName]
     if {![dict exists $gate_areas $pin]} {
       error "eco: the partition's view gives input $pin no gate area"
     }
-    set wire_area [expr {[ord::dbu_to_microns [[$net getWire] getLength]] * $wire_width}]
-    if {$wire_area > 0.8 * $antenna_ratio * [dict get $gate_areas $pin]} {
+    if {[$net getWire] ne "NULL"} {
+      set length [ord::dbu_to_microns [[$net getWire] getLength]]
+    } else {
+      set boxes [lmap term [$net getITerms] {$term getBBox}]
+      set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+      set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+      set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+      set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+      set length [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
+    }
+    if {$length * $wire_width > 0.8 * $antenna_ratio * [dict get $gate_areas $pin]} {
       lappend protected $iterm
     }
   }
 }
-set faulted [lsort -unique [tool_hook wiring_faults]]
-remove_fillers
-global_route -start_incremental
-set hold_margin 0.05
-repair_both_modes $hold_margin
 set locked [lock_placed_cells]
-set diodes [place_pin_diodes $protected sg13g2_antennanp 14.4]
+set pin_buffers {}
+foreach iterm $protected {
+  set edge [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {[$pin xMin] <= [$edge xMin] ? [$edge xMin] : [$edge xMax]}]]
+  set x [expr {[$pin xMin] <= [$edge xMin] ? $x - 14.4 - 1.92 : $x + 14.4}]
+  set y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  lappend pin_buffers [insert_buffer -load_pins [list $name] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+    -buffer_name pin_buffer -net_name pin_net]
+}
 detailed_placement
 release_cells $locked
 set rerouted [destroy_changed_wires $before]
@@ -63,7 +87,7 @@ foreach name $faulted {
   }
 }
 global_route -end_incremental
-puts "eco: [llength $diodes] diodes at partition inputs, $rerouted changed nets and [llength $faulted] nets with wiring faults go to the router again"
+puts "eco: [llength $pin_buffers] buffers at partition inputs, $rerouted changed nets and [llength $faulted] nets with wiring faults go to the router again"
 
 detailed_route -output_drc $layout_dir/reports/6_final_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -82,7 +106,7 @@ write_settings $layout_dir/6_final.settings [dict create \
   signal_layers $signal_layers \
   hold_margin_ns $hold_margin \
   rerouted_nets $rerouted \
-  pin_diodes [llength $diodes]]
+  pin_buffers [llength $pin_buffers]]
 puts "eco: $stage_summary(6_final), $route_summary(6_final)"
 if {$markers > 0} {
   error "eco: $markers router violations are left, see reports/6_final_drc_check.rpt"
