@@ -116,3 +116,21 @@ One row for each run that decided something. Slack is the worst over the corners
      - n/a
      - n/a
      - 309,926 / 302,880
+   * - :doc:`2026-12-26-derivative-placement`
+     - eqam16 part / top
+     - placement
+     - +1.185 / +2.517
+     - 0 / 0
+     - n/a
+     - n/a
+     - n/a
+     - 51.9% / 23.9% of the strips at floorplan
+   * - :doc:`2026-12-26-derivative-route`
+     - eqam16 part / top
+     - GDS, ECO
+     - +1.441 / +1.586
+     - 0 / 0
+     - +0.071 / +0.070
+     - 0 / 0
+     - 0 / 0
+     - n/a
