@@ -1,4 +1,19 @@
 name,figure,value
+eqam16_part,bench_latency_constant_symbols,9.214
+eqam16_part,bench_rs_cycles_per_symbol,3.0001
+eqam16_part,cell_area_um2,397248
+eqam16_part,core_area_um2,1.90195e+06
+eqam16_part,die_area_um2,1.90195e+06
+eqam16_part,excepted_endpoints,5372
+eqam16_part,exceptions,6
+eqam16_part,hold_slack_ns,0.063464
+eqam16_part,max_delays_ns,3.8092
+eqam16_part,period_ns,9.523
+eqam16_part,power_mw,13.8841
+eqam16_part,setup_slack_ns,1.29058
+eqam16_part,synth_cells,17336
+eqam16_part,timed_endpoints,22493
+eqam16_part,wire_length_um,1.18673e+06
 eqam_part,bench_latency_constant_symbols,9.214
 eqam_part,bench_rs_cycles_per_symbol,3.0004
 eqam_part,cell_area_um2,315245
