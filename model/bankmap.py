@@ -78,6 +78,32 @@ def render():
         "and the column header is the offset from it. "
         "For example, at depth code 1 the base word of branch 20 is in row 16, column +4.",
         "",
+        "Every bank uses this map at a given depth, in both builds. "
+        "Local channel ``i`` of partition ``p`` (channel ``CHANNELS*p + i``) owns bank ``i``, "
+        "the SRAM ``g_bank[i].u_bank.u_sram``, which lies under ``u_core`` in ``eqam16_part``.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Bank",
+        "     - Release 1.0 (three channels)",
+        "     - Derivative (four channels)",
+        "   * - 0",
+        "     - north row, R0",
+        "     - north row, R0",
+        "   * - 1",
+        "     - north row, R0",
+        "     - north row, R0",
+        "   * - 2",
+        "     - south row, MX, beside the flat context SRAM",
+        "     - south row, MX, west of the upright context SRAM",
+        "   * - 3",
+        "     - none",
+        "     - south row, MX, east of the context SRAM's slot",
+        "",
+        "For example, channel 9 of the derivative is local channel 1 of ``u_part2``, and its delay lines "
+        "lie in ``u_part2``'s bank 1, in the north row.",
+        "",
     ]
     for depth_code, (branches, cells, control) in DEPTHS.items():
         words = base_words(depth_code)[-1]
