@@ -80,6 +80,9 @@ set exceptions(eqam_top) {
     {-from hclk -to core_clk}
     {-from core_clk -to hclk}
 }
+# the derivative's levels, same exceptions
+set exceptions(eqam16_part) $exceptions(eqam_part)
+set exceptions(eqam16_top) $exceptions(eqam_top)
 foreach exception $exceptions($level) {
     set from [lindex $exception 1]
     set objects [expr {[llength [get_clocks -quiet $from]] ? [get_clocks $from] : [get_ports $from]}]
