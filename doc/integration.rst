@@ -447,3 +447,53 @@ Runs cited
      - ``make clock-report`` and ``make flat-timing`` in the same ``make signoff``, on the hand-off's parasitics.
    * - supply
      - :doc:`Partition supply points and TopMetal2 spacing <../runs/2026-12-25-supply-and-tm2>`, on an earlier top with the same floorplan and supply grid. ``make signoff`` found the supply points of the release's top equal to it and ``make check-tm2`` passed on its GDS.
+
+Sixteen-channel derivative
+--------------------------
+
+The derivative goes into the chip as ``eqam16_top``, with four copies of ``eqam16_part``. It is integrated the same way as release 1.0: the same clocks, resets, modes, port budgets, supply layers and hand-off files, and the block's own TopMetal2 straps as its supply pins. Its views are in ``build/handoff/eqam16_top`` and ``build/handoff/eqam16_part``, listed in ``build/handoff/MANIFEST_eqam16.sha256``, with the SDC read-back in ``build/handoff/readback_eqam16.txt``. Every figure below is from ``make signoff`` and ``make handoff`` on a clean checkout of the commit that the README names for the derivative (see :doc:`the derivative's sign-off record <../runs/2026-12-26-derivative-signoff>`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Signal pins
+     - Supply pins
+   * - ``eqam16_top``
+     - 2,348.16 x 3,991.68
+     - 9,373,103
+     - 332 (188 west, 144 east)
+     - 67 VDD and 66 VSS on TopMetal2
+   * - ``eqam16_part``
+     - 1,950.24 x 975.24
+     - 1,901,952
+     - 256 (220 west, 36 east)
+     - 52 VDD and 51 VSS on TopMetal1
+
+The partitions stand unrotated at x = 347.52 um, ``u_part0`` at y = 3,015.72 um down to ``u_part3`` at y = 0, with 30 um between them. On the top's west edge the AHB-Lite pins lie between y = 20.16 and 196.14 um, ``st_ready`` and the other stream pins between 1,959.72 and 2,075.64 um with ``core_clk`` at 1,995.84 um, and the scan, test and reset pins between 2,095.80 and 2,195.76 um. The 144 symbol pins lie on the east edge between y = 346.50 and 3,644.34 um, in channel order from the north, each level with the partition pin that it faces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eqam16_part``
+     - ``eqam16_top``
+   * - static drop, worst rail
+     - 0.028%, fed at the 884 VDD and 816 VSS points where the top's straps meet ``u_part3``
+     - 0.064%, fed along its TopMetal2 straps
+   * - power on the workload (typical corner)
+     - 13.9 mW
+     - 77.9 mW, each partition copy counted with its own run's power
+   * - ``core_clk`` insertion to the registers, slow corner
+     - 2.52 ns (sign-off of the partition)
+     - top's registers 1.97 to 2.26 ns, partitions' registers 3.03 to 3.29 ns (``make clock-report SET=eqam16``)
+   * - clock pins, worst transition at slow against 0.25 ns
+     - 0.200 ns
+     - 0.221 ns
+   * - scan chains
+     - four of 942 to 943 flops
+     - the partitions' 16 on bits 0 to 15, four of the top's own on ``core_clk`` (794 to 795 flops) on bits 16 to 19 and one on ``hclk`` (746) on bit 20
+
+The partitions' registers are clocked about 1 ns after the top's at the slow corner, and flat timing covers the paths across that offset: the worst hold from the top into a partition is +0.099 ns at the fast corner. ``BIST_RESULT`` flags banks 0 to 3 of partition p in bits 5p to 5p+3 and its context SRAM in bit 5p+4. The bench's stuck-bit run read 0x8007BDEF, every bank and no context SRAM.

@@ -28,3 +28,16 @@ the layout scripts of the commit that last changed them. The routed partition ho
 (315,245 um2, with 774 clock buffers and 87 antenna diodes) in 1713.12 x 858.06 um, and the routed
 top 16,737 cells of its own (361,799 um2, 1,223 clock buffers) in 2113.44 x 3522.96 um, fill not
 counted.
+
+``eqam16_part_routed.png`` shows the derivative's routed partition without the supply grid: banks 0
+and 1 in the north corners facing south, banks 2 and 3 in the south corners mirrored to face north,
+and the context SRAM upright between them with its pins facing east into the slot that holds its
+registers. The logic fills the channel between the rows, the gap between banks 0 and 1 and the slot.
+
+``eqam16_top_routed.png`` shows the derivative's routed top on the partition's abstract, with the
+west strip of 347.52 um and the east strip of 50.40 um beside the column of four partitions.
+
+Both derivative pictures were made by ``make layout-pictures SET=eqam16`` on the layout of
+``make layout-part layout-top SET=eqam16`` with the scripts of commit 9d95c27. The routed partition
+holds 21,473 cells (397,248 um2) in 1950.24 x 975.24 um, and the routed top 20,234 cells of its own
+(411,265 um2) in 2348.16 x 3991.68 um.
