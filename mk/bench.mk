@@ -111,3 +111,34 @@ bench-part: $(PART_BENCH_DIR)/files.f
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# The partition testbench on the partition's synthesized and final netlists, with the kit's cell
+# models. The bench reads its sizes from the set's package, which the netlist itself does not hold.
+PART_GATE_NETLISTS = $(BUILD)/$(PART)/synth/$(PART).v $(BUILD)/$(PART)/layout/6_final.v
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+PART_PACKAGE = $(firstword $(BENCH_RTL))
+
+.PHONY: bench-part-netlists
+bench-part-netlists: $(BUILD)/$(PART)/synth/$(PART).v $(BUILD)/$(PART)/layout/6_final.def
+	@mkdir -p $(PART_BENCH_DIR)/netlists
+	@failed=0; \
+	for netlist in $(PART_GATE_NETLISTS); do \
+	    stage=$$(basename $$(dirname $$netlist)); \
+	    list=$(PART_BENCH_DIR)/netlists/$$stage.f; \
+	    { echo "+define+FUNCTIONAL";$(if $(BENCH_DEFINE), echo "+define+$(BENCH_DEFINE)";) \
+	      printf '%s\n' $(PART_PACKAGE) $(CELL_MODELS) $(filter-out tests/units/top/sg13g2_slgcp_1.sv,$(BENCH_MODELS)) $$netlist tb/eqam_part_tb.sv; } > $$list; \
+	    for run in $(PART_BENCH_RUNS); do \
+	        log=$(PART_BENCH_DIR)/netlists/$$stage-$$(echo $$run | sed 's/^+//; s/=/-/g').log; \
+	        $(call SIMULATE,$$list,eqam_part_tb,1,$$run +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
+	        status=$$?; \
+	        if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	            echo "$$netlist $$run PASS"; \
+	        else \
+	            echo "$$netlist $$run FAIL (exit $$status, $$log)"; grep -i -m 5 error $$log; failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	done; \
+	test $$failed -eq 0
+
+SIGNOFF_SCRIPTS += bench-part-netlists
