@@ -126,7 +126,7 @@ The plan of the derivative was reviewed in the same way, against the requirement
      - The 512x32 has its pins on a long edge, so when it stands upright they face east or west and cannot face the channel. With its register slot in the channel instead, about 93 um of channel would be left for the whole datapath. Its power grid was also taken to be release 1.0's, but release 1.0 lays the context SRAM flat and never built that grid.
      - low
      - The pins face east or west into the slot between the context SRAM and a bank, which holds its registers. The grid over the upright context SRAM is new work, and the grid script stops if any SRAM supply pin has no strap.
-     - the derivative partition's power grid, its static IR drop (sign-off ir) and pin access at placement
+     - the derivative partition's power grid with its check of every SRAM supply shape (seen to stop on a floorplan without the context SRAM's grid), its static IR drop at each copy's supply points (sign-off ir), and its placement, routing and LVS at sign-off
    * - D4
      - C was defined two ways. The plan's early latency estimate took C as the whole lead, about 54 cycles, while the derivative gave a lead of 165 cycles and C = 160, five cycles apart against a tolerance of one.
      - low

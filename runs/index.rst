@@ -134,3 +134,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - 0 / 0
      - 0 / 0
      - n/a
+   * - :doc:`2026-12-26-derivative-signoff`
+     - eqam16 part / top
+     - whole sign-off, SIGNOFF PASS at both levels in ``make signoff`` from a clean checkout, after release 1.0's levels
+     - +1.291 / +1.683
+     - 0 / 0
+     - +0.063 / +0.083
+     - 0 / 0
+     - 0 / 0
+     - 397,248 / 411,265
