@@ -15,6 +15,10 @@ TOP_NETLIST ?= $(BUILD)/$(TOP)/synth/$(TOP).v
 TOP_SDC ?= constraints/$(TOP).sdc
 TOP_LAYOUT := $(BUILD)/$(TOP)/layout
 
+# A level's stage script: the set's own where it has one, else release 1.0's for the same level.
+# $(call stage_script,LEVEL,STAGE,RELEASE_LEVEL)
+stage_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/$(3)/$(2).tcl)
+
 # what synthesis, equivalence and the early sign-off read from the partition's layout
 PART_PLACED_NETLIST := $(PART_LAYOUT)/2_place.v
 PART_EARLY_INPUT := $(PART_LAYOUT)/2_place.def
@@ -76,32 +80,32 @@ endef
 
 # partition
 PART_FLOORPLAN_INPUTS := $(PART_NETLIST) $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) \
-  flow/$(PART)/floorplan.tcl flow/$(PART)/pdn.tcl
-PART_PLACE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) flow/$(PART)/place.tcl
+  $(call stage_script,$(PART),floorplan,eqam_part) $(call stage_script,$(PART),pdn,eqam_part)
+PART_PLACE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(call stage_script,$(PART),place,eqam_part)
 # the derivative's trees are repaired for clock slew, which release 1.0 does not constrain
 CLOCK_REPAIR := $(if $(filter eqam,$(SET)),,flow/common/clock_repair.tcl)
-PART_CTS_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/clock.tcl $(CLOCK_REPAIR) flow/$(PART)/cts.tcl
-PART_GROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/$(PART)/groute.tcl
-PART_ROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/$(PART)/route.tcl
-PART_ECO_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/eco.tcl flow/$(PART)/eco.tcl
+PART_CTS_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/clock.tcl $(CLOCK_REPAIR) $(call stage_script,$(PART),cts,eqam_part)
+PART_GROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(call stage_script,$(PART),groute,eqam_part)
+PART_ROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(call stage_script,$(PART),route,eqam_part)
+PART_ECO_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/eco.tcl $(call stage_script,$(PART),eco,eqam_part)
 PART_VIEW_INPUTS := $(PART_SDC) $(LAYOUT_TECH) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/abstract.tcl
 
 $(PART_LAYOUT)/1_floorplan.stamp: $(PART_FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$@,$(PART_FLOORPLAN_INPUTS),$(LAYOUT_WORDS))
 
 $(PART_LAYOUT)/1_floorplan.odb $(PART_LAYOUT)/1_floorplan.def &: $(PART_LAYOUT)/1_floorplan.stamp
-	$(call layout_run,$(PART_ENV),flow/$(PART)/floorplan.tcl,$(PART_LAYOUT)/1_floorplan.log)
+	$(call layout_run,$(PART_ENV),$(call stage_script,$(PART),floorplan,eqam_part),$(PART_LAYOUT)/1_floorplan.log)
 
 $(PART_LAYOUT)/2_place.stamp: $(PART_PLACE_INPUTS) FORCE
 	$(call content_stamp,$@,$(PART_PLACE_INPUTS),$(LAYOUT_WORDS))
 
 $(PART_LAYOUT)/2_place.odb $(PART_LAYOUT)/2_place.def $(PART_LAYOUT)/2_place.v &: $(PART_LAYOUT)/2_place.stamp $(PART_LAYOUT)/1_floorplan.odb
-	$(call layout_run,$(PART_ENV) START_DB=$(PART_LAYOUT)/1_floorplan.odb,flow/$(PART)/place.tcl,$(PART_LAYOUT)/2_place.log)
+	$(call layout_run,$(PART_ENV) START_DB=$(PART_LAYOUT)/1_floorplan.odb,$(call stage_script,$(PART),place,eqam_part),$(PART_LAYOUT)/2_place.log)
 
-$(eval $(call layout_stage,$(PART_LAYOUT),3_cts,2_place,$(PART_CTS_INPUTS),$(PART_ENV),flow/$(PART)/cts.tcl))
-$(eval $(call layout_stage,$(PART_LAYOUT),4_groute,3_cts,$(PART_GROUTE_INPUTS),$(PART_ENV),flow/$(PART)/groute.tcl))
-$(eval $(call layout_stage,$(PART_LAYOUT),5_route,4_groute,$(PART_ROUTE_INPUTS),$(PART_ENV),flow/$(PART)/route.tcl))
-$(eval $(call layout_stage,$(PART_LAYOUT),6_final,5_route,$(PART_ECO_INPUTS),$(PART_ENV),flow/$(PART)/eco.tcl))
+$(eval $(call layout_stage,$(PART_LAYOUT),3_cts,2_place,$(PART_CTS_INPUTS),$(PART_ENV),$(call stage_script,$(PART),cts,eqam_part)))
+$(eval $(call layout_stage,$(PART_LAYOUT),4_groute,3_cts,$(PART_GROUTE_INPUTS),$(PART_ENV),$(call stage_script,$(PART),groute,eqam_part)))
+$(eval $(call layout_stage,$(PART_LAYOUT),5_route,4_groute,$(PART_ROUTE_INPUTS),$(PART_ENV),$(call stage_script,$(PART),route,eqam_part)))
+$(eval $(call layout_stage,$(PART_LAYOUT),6_final,5_route,$(PART_ECO_INPUTS),$(PART_ENV),$(call stage_script,$(PART),eco,eqam_part)))
 
 $(PART_LAYOUT)/gds.stamp: $(PART_LAYOUT)/6_final.def FORCE
 	$(call content_stamp,$@,$(PART_LAYOUT)/6_final.def flow/common/gds.py,$(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES))
@@ -121,30 +125,30 @@ eco-part: $(PART_LAYOUT)/6_final.def
 
 # top, on the views of the routed partition
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) \
-  flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl
-TOP_PLACE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) flow/$(TOP)/place.tcl
-TOP_CTS_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/clock.tcl $(CLOCK_REPAIR) flow/$(TOP)/cts.tcl
-TOP_GROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/$(TOP)/groute.tcl
-TOP_ROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/$(TOP)/route.tcl
-TOP_ECO_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/eco.tcl flow/common/pin_diodes.tcl flow/$(TOP)/eco.tcl
+  $(call stage_script,$(TOP),floorplan,eqam_top) $(call stage_script,$(TOP),pdn,eqam_top)
+TOP_PLACE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) $(call stage_script,$(TOP),place,eqam_top)
+TOP_CTS_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/clock.tcl $(CLOCK_REPAIR) $(call stage_script,$(TOP),cts,eqam_top)
+TOP_GROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) $(call stage_script,$(TOP),groute,eqam_top)
+TOP_ROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) $(call stage_script,$(TOP),route,eqam_top)
+TOP_ECO_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/eco.tcl flow/common/pin_diodes.tcl $(call stage_script,$(TOP),eco,eqam_top)
 TOP_VIEW_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(PART_VIEWS) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/abstract.tcl
 
 $(TOP_LAYOUT)/1_floorplan.stamp: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(LAYOUT_WORDS))
 
 $(TOP_LAYOUT)/1_floorplan.odb $(TOP_LAYOUT)/1_floorplan.def &: $(TOP_LAYOUT)/1_floorplan.stamp
-	$(call layout_run,$(TOP_ENV),flow/$(TOP)/floorplan.tcl,$(TOP_LAYOUT)/1_floorplan.log)
+	$(call layout_run,$(TOP_ENV),$(call stage_script,$(TOP),floorplan,eqam_top),$(TOP_LAYOUT)/1_floorplan.log)
 
 $(TOP_LAYOUT)/2_place.stamp: $(TOP_PLACE_INPUTS) FORCE
 	$(call content_stamp,$@,$(TOP_PLACE_INPUTS),$(LAYOUT_WORDS))
 
 $(TOP_LAYOUT)/2_place.odb $(TOP_LAYOUT)/2_place.def $(TOP_LAYOUT)/2_place.v &: $(TOP_LAYOUT)/2_place.stamp $(TOP_LAYOUT)/1_floorplan.odb
-	$(call layout_run,$(TOP_ENV) START_DB=$(TOP_LAYOUT)/1_floorplan.odb,flow/$(TOP)/place.tcl,$(TOP_LAYOUT)/2_place.log)
+	$(call layout_run,$(TOP_ENV) START_DB=$(TOP_LAYOUT)/1_floorplan.odb,$(call stage_script,$(TOP),place,eqam_top),$(TOP_LAYOUT)/2_place.log)
 
-$(eval $(call layout_stage,$(TOP_LAYOUT),3_cts,2_place,$(TOP_CTS_INPUTS),$(TOP_ENV),flow/$(TOP)/cts.tcl))
-$(eval $(call layout_stage,$(TOP_LAYOUT),4_groute,3_cts,$(TOP_GROUTE_INPUTS),$(TOP_ENV),flow/$(TOP)/groute.tcl))
-$(eval $(call layout_stage,$(TOP_LAYOUT),5_route,4_groute,$(TOP_ROUTE_INPUTS),$(TOP_ENV),flow/$(TOP)/route.tcl))
-$(eval $(call layout_stage,$(TOP_LAYOUT),6_final,5_route,$(TOP_ECO_INPUTS),$(TOP_ENV),flow/$(TOP)/eco.tcl))
+$(eval $(call layout_stage,$(TOP_LAYOUT),3_cts,2_place,$(TOP_CTS_INPUTS),$(TOP_ENV),$(call stage_script,$(TOP),cts,eqam_top)))
+$(eval $(call layout_stage,$(TOP_LAYOUT),4_groute,3_cts,$(TOP_GROUTE_INPUTS),$(TOP_ENV),$(call stage_script,$(TOP),groute,eqam_top)))
+$(eval $(call layout_stage,$(TOP_LAYOUT),5_route,4_groute,$(TOP_ROUTE_INPUTS),$(TOP_ENV),$(call stage_script,$(TOP),route,eqam_top)))
+$(eval $(call layout_stage,$(TOP_LAYOUT),6_final,5_route,$(TOP_ECO_INPUTS),$(TOP_ENV),$(call stage_script,$(TOP),eco,eqam_top)))
 
 $(TOP_LAYOUT)/gds.stamp: $(TOP_LAYOUT)/6_final.def $(PART_LAYOUT)/6_final.gds FORCE
 	$(call content_stamp,$@,$(TOP_LAYOUT)/6_final.def $(PART_LAYOUT)/6_final.gds $(PART_LAYOUT)/$(PART).lef flow/common/gds.py,$(KLAYOUT_TECH) $(LAYER_MAP) $(GDS_FILES))
@@ -219,10 +223,10 @@ define outline_selftest
 endef
 
 check-outline-selftest-part: $(PART_NETLIST) $(LAYOUT_TECH)
-	$(call outline_selftest,$(PART),$(PART_NETLIST),1000,$(PART_ENV),flow/$(PART)/floorplan.tcl)
+	$(call outline_selftest,$(PART),$(PART_NETLIST),1000,$(PART_ENV),$(call stage_script,$(PART),floorplan,eqam_part))
 
 check-outline-selftest-top: $(TOP_NETLIST) $(LAYOUT_TECH) $(PART_VIEWS)
-	$(call outline_selftest,$(TOP),$(TOP_NETLIST),10000,$(TOP_ENV),flow/$(TOP)/floorplan.tcl)
+	$(call outline_selftest,$(TOP),$(TOP_NETLIST),10000,$(TOP_ENV),$(call stage_script,$(TOP),floorplan,eqam_top))
 
 check-outline-selftest: check-outline-selftest-part check-outline-selftest-top
 
