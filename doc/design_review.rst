@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second reading of the plan added cases 12 to 16. Each row gives the failing case, the fix that went into :doc:`spec` and :doc:`interface`, and the test or run that covers it. Test names are the testbench runs listed in ``tb/README.rst``.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second reading of the plan added cases 12 to 16, and the first synthesis case 17. Each row gives the failing case, the fix that went into :doc:`spec` and :doc:`interface`, and the test or run that covers it. Test names are the testbench runs listed in ``tb/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - 10
      - Three macros in the north row made the partition 2.4 to 1, against about 2 to 1.
      - medium
-     - The context SRAM stands upright between banks 2 and 3, with a stated fallback.
+     - The context SRAM stands upright between banks 2 and 3, with a stated fallback. Release 1.0, with three banks, lays it flat beside bank 2 (the fallback, :doc:`floorplan`), and the derivative stands it upright.
      - first floorplan and placement, with the floorplan check
    * - 11
      - Three channels per partition had no stated build.
