@@ -29,7 +29,7 @@ The first routed layouts met timing (partition +1.398 ns setup and +0.112 ns hol
     clock_slew eqam16_part func slow_1p08V_125C: FAIL (core_clk has 5 of 5434 pins over 0.250 ns, worst clkbuf_macro_u_core_u_ctx_u_sram/A 0.310, ...)
     clock_slew eqam16_top func slow_1p08V_125C: FAIL (core_clk has 11 of 4192 pins over 0.250 ns, worst clkbuf_4_0_0_core_clk/A 0.383, ...; hclk has 3 of 976 pins over 0.250 ns, worst clkbuf_0_hclk/A 0.305, ANTENNA_1/A 0.305, hclk 0.304)
 
-In the partition the net of ``clkbuf_6_0_0_core_clk`` also fed the context SRAM's clock buffer 353 um away. At the top the tree's trunk buffers drove long runs, and the ``hclk`` port drove its wire to the tree's root through the constraints' driving cell. The tree builder aims its slew at register pins only. The derivative's clock-tree stage now upsizes the driver of any clock net with a pin over 0.225 ns at the slow corner, and puts a ``sg13g2_buf_16`` beside each clock pin of the top.
+A sign-off run of that partition's layout (``--out build/signoff/p16a``) had passed its electrical check, whose slew items hold pins to the Liberty limits (0.595 ns at slow for the worst pin), so only the project's own check held the clock pins to 0.25 ns. In the partition the net of ``clkbuf_6_0_0_core_clk`` also fed the context SRAM's clock buffer 353 um away. At the top the tree's trunk buffers drove long runs, and the ``hclk`` port drove its wire to the tree's root through the constraints' driving cell. The tree builder aims its slew at register pins only. The derivative's clock-tree stage now upsizes the driver of any clock net with a pin over 0.225 ns at the slow corner, and puts a ``sg13g2_buf_16`` beside each clock pin of the top.
 
 .. list-table::
    :header-rows: 1
