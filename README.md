@@ -1,14 +1,43 @@
 # Alturas-EQAM
 
-Alturas-EQAM is the ITU-T J.83 Annex B QAM encoder bank of the cable node chip, on IHP SG13G2 at 105 MHz. It takes MPEG-2 transport packets from the stream mux on a 32-bit valid/ready port and drives 12 streams of 64-QAM or 256-QAM symbol labels to the modulator bank. Four hardened copies of the encoder partition `eqam_part` (three channels, three 1024x64 interleaver banks and a 512x32 context SRAM each) stand in one column under the top `eqam_top`, which holds the stream ingress, the AHB-Lite registers, the clock-domain crossings and the BIST sequencer.
+Alturas-EQAM is the ITU-T J.83 Annex B QAM encoder bank of the cable node chip, on IHP SG13G2 at 105 MHz. It takes MPEG-2 transport packets from the stream mux on a 32-bit valid/ready port and drives streams of 64-QAM or 256-QAM symbol labels to the modulator bank. Four hardened copies of one encoder partition stand in one column under a top, which holds the stream ingress, the AHB-Lite registers, the clock-domain crossings and the BIST sequencer. Two builds come from the same RTL. The sixteen-channel derivative is the chip's product: `eqam16_part` (four channels, four 1024x64 interleaver banks and an upright 512x32 context SRAM each) under `eqam16_top`, with 20 SRAMs and 144 symbol outputs. Release 1.0 is the twelve-channel build, `eqam_part` (three channels) under `eqam_top`, and stays buildable and unchanged on main.
 
-![eqam_top, routed](doc/images/eqam_top_routed.png)
+![eqam16_top, routed](doc/images/eqam16_top_routed.png)
 
-The picture is drawn by `make layout-pictures` from the routed top of release 1.0.
+The picture is drawn by `make layout-pictures SET=eqam16` from the routed derivative top, whose layout is that of the sign-off runs below (commit 9d95c27 and later).
 
-The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the floorplan in [doc/floorplan.rst](doc/floorplan.rst), the bank map in [doc/bank_map.rst](doc/bank_map.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
+The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the floorplan in [doc/floorplan.rst](doc/floorplan.rst), the bank map in [doc/bank_map.rst](doc/bank_map.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Both builds are described in each of them.
 
 ## Targets and results
+
+### Sixteen-channel derivative
+
+Measured at 105 MHz on the derivative, from `make signoff` run on a clean checkout of commit 9d95c27 with an empty build folder ([runs/2026-12-26-derivative-signoff.rst](runs/2026-12-26-derivative-signoff.rst), main figures in `runs/signoff.csv`). The last column names the check or the project's own target that gave each figure, all in that same run.
+
+| Target | Limit | Measured | Source |
+| --- | --- | --- | --- |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | slack >= 0 | partition +1.291 ns (shift), top +1.683 ns (func) | sign-off of each level |
+| hold at fast, 0.05 ns uncertainty | slack >= 0 | partition +0.063 ns, top +0.083 ns | sign-off of each level |
+| flat timing across the hierarchy, func and shift, three corners | slack >= 0 | setup +1.563 ns (input port to top register), hold +0.099 ns (top to partition) | `make flat-timing SET=eqam16` |
+| fabric clock 50 MHz, scan shift 25 MHz | met in both modes | met (shift and func timed at every corner) | sign-off of each level |
+| stream 3.8 ns, symbols 4.8 ns, AHB 10 ns in and 9 ns out | port budgets in the constraints | sdc, constrained and exceptions pass at both levels | sign-off of each level |
+| clock transition at every pin of each clock tree, every corner and mode | 0.25 ns | partition 0.200 ns, top 0.221 ns (`core_clk`) and 0.130 ns (`hclk`), all at slow | `make clock-slew SET=eqam16` |
+| outline at RTL freeze, fixed | 52% in the partition, 2 to 1 and 1.7 to 1 | 1,950.24 x 975.24 um (1,901,952 um2, 2.00 to 1), 2,348.16 x 3,991.68 um (9,373,103 um2, 1.70 to 1) | floorplan stage, `make check-floorplan-part check-floorplan-top SET=eqam16` |
+| starting utilization in the partition | 52% | 51.9% at floorplan, 54.3% placed | `make check-floorplan-part SET=eqam16` |
+| plain channels between partitions | at most 30 um | 30.0 um | `make check-floorplan-top SET=eqam16` |
+| static IR drop, per rail | 2% partition, 1% top | 0.028% partition (fed at the 884 VDD and 816 VSS points where the top's straps meet `u_part3`), 0.064% top | sign-off ir |
+| TopMetal2 lines wider than 5 um beside each other over 50 um | at least 5 um apart | 0 violations | `make check-tm2 SET=eqam16` |
+| RS throughput | at most 4 cycles per RS symbol | 3.0001 | throughput run |
+| latency constant C | at most 16 symbol periods | 160 core cycles on every byte, 9.21 symbol periods at 6.047 Msymbol/s, `LATENCY` reads 160 | every run |
+| scan chains | about 1,000 flops at most | partition four of 942 to 943, top four of 794 to 795 on `core_clk` and one of 746 on `hclk` | `make check-floorplan-part check-floorplan-top SET=eqam16`, scan shift |
+| coverage, all runs together | 90% of lines and branches | partition 100% / 99.3%, top 100% / 99.6% | sign-off coverage |
+| mutants caught, all / control | 85% / 70% | partition 29 of 30 / 17 of 20, top 26 of 30 / 17 of 20 | sign-off mutants |
+| cells (plan) | about 79,000 | 4 x 16,248 + 14,667 = 79,659 logic cells, 4 x 21,473 + 20,234 = 106,126 placed | sign-off size and placement |
+| power on the sustained workload | | partition 13.9 mW, top 77.9 mW | sign-off power |
+| withdrawn 2048x64 SRAM in the build and the hand-off | none | none | `make check-withdrawn` |
+| release 1.0 rebuilt from this checkout | final DEF and GDS equal to the release's | byte-identical (SHA-256) | `make check-release` |
+
+### Release 1.0
 
 Release 1.0 is commit 64d3340. Measured at 105 MHz on the three-channel build, from `make signoff` run on a clean checkout of that commit with an empty build folder ([runs/2026-12-26-release.rst](runs/2026-12-26-release.rst), main figures in `runs/signoff.csv`). The last column names the check or the project's own target that gave each figure, all in that same run.
 
@@ -35,29 +64,51 @@ Release 1.0 is commit 64d3340. Measured at 105 MHz on the three-channel build, f
 
 ## Status
 
-Both levels are **signed off** and released as **1.0** (commit 64d3340). `make signoff` on a clean checkout of that commit ended in SIGNOFF PASS for `eqam_part` and then `eqam_top`, and every project check passed. `signoff run --release` then ran on each level, with the result given in [doc/release-1.0.rst](doc/release-1.0.rst). No item stands in `signoff/pending` or `tb/pending`. The release notes are [doc/release-1.0.rst](doc/release-1.0.rst), and the chip's integration notes are [doc/integration.rst](doc/integration.rst). `make handoff` builds the views that the chip takes. Commits after 64d3340 change documents only.
+### Sixteen-channel derivative
 
-### RTL freeze
+Both derivative levels are **signed off**: `make signoff` on a clean checkout of commit 9d95c27 ended in SIGNOFF PASS for `eqam16_part` and then `eqam16_top`, after release 1.0's two levels, and every project check passed for both builds. No item stands in `signoff/pending` or `tb/pending`. The derivative has not been run with the sign-off command's release bars (`make release SET=eqam16`), and no release of it is declared. `make handoff` builds its views beside release 1.0's.
 
-The RTL is frozen at commit 3540dd5, the last change to `rtl/`. At freeze the partition synthesizes to 13,515 cells (242,637 um2 of standard cells) and places as 16,785 cells (315,245 um2). The top synthesizes to 12,611 cells (245,072 um2) and places as 16,609 cells (363,900 um2). Both outlines are fixed in the floorplan scripts at the figures that the specification derives at freeze (1,713.12 x 858.06 um and 2,113.44 x 3,522.96 um), and the floorplan stops when a netlist no longer fits them at 52%. Coverage runs in CI from this point. A later change to the RTL needs a reason from a report, a review finding or a failing test.
+The derivative's RTL is frozen at commit 3c7d978, the last change to `rtl/eqam16/`, and the rest of `rtl/` is release 1.0's frozen RTL. At freeze the partition synthesizes to 17,336 cells (309,926 um2 of standard cells) and places as 21,473 cells (397,248 um2). The top synthesizes to 15,689 cells on the partition's view and places as 20,234 cells (411,265 um2). Both outlines are fixed in the floorplan scripts at the figures that the specification derives at freeze, 1,950.24 x 975.24 um (1,901,952 um2) for the partition and 2,348.16 x 3,991.68 um (9,373,103 um2) for the top, and each floorplan stops when a netlist no longer fits it (`make check-outline-selftest SET=eqam16`).
+
+### Release 1.0
+
+Both levels are **signed off** and released as **1.0** (commit 64d3340). `make signoff` on a clean checkout of that commit ended in SIGNOFF PASS for `eqam_part` and then `eqam_top`, and every project check passed. `signoff run --release` then ran on each level, with the result given in [doc/release-1.0.rst](doc/release-1.0.rst). The release notes are [doc/release-1.0.rst](doc/release-1.0.rst), and the chip's integration notes are [doc/integration.rst](doc/integration.rst). Release 1.0's RTL, constraints and layout scripts are unchanged since, and `make signoff` rebuilds its layout and compares its final DEF and GDS with the release's by SHA-256 (`make check-release`). They were byte-identical in the clean run above. No fault in the shared RTL was found while building the derivative, so release 1.0 has no candidate ECO.
+
+Release 1.0's RTL is frozen at commit 3540dd5. At freeze the partition synthesizes to 13,515 cells (242,637 um2 of standard cells) and places as 16,785 cells (315,245 um2). The top synthesizes to 12,611 cells (245,072 um2) and places as 16,609 cells (363,900 um2). Its outlines are fixed at 1,713.12 x 858.06 um and 2,113.44 x 3,522.96 um.
 
 ### Closed
 
-- The specification, the reference model with its tests, the RTL of both levels and the self-checking testbench (twelve runs, about 18 s in the sign-off command), with a partition-level bench for the reset pin in test mode. The bank SRAM's simulation model in `tb/models/` can hold one data bit at 1, so that one run tests BIST against a failing SRAM.
-- Both levels placed, routed and streamed to GDS, the partition's views for the top, and the whole sign-off of each level from a clean checkout.
-- The hand-off set of both levels (`make handoff`): GDS, LEF, Liberty at three corners, logical and physical netlists, SPEF at three corners, plain SDC of both modes read back against the project's constraints, and a manifest.
-- The project's own checks, all passing on this build: scan shift through every chain at both levels, the four-state reset check, the floorplan and scan check of both levels, the fixed outlines, the supply points against the routed top, the withdrawn-macro check (build and hand-off), the TopMetal2 spacing check, flat timing across the hierarchy in both modes at three corners, and the clock report of insertion delay and skew at each level and across the boundary. Each has been seen to fail on a bad input (`make flat-timing-selftest`, `check-tm2-selftest`, `check-outline-selftest`, `check-supply-points-selftest`, `handoff-sdc-selftest`, `handoff-checks-selftest`, the scan and floorplan tests).
+- The specification, interface and bank map for both builds, the reference model with its tests, the RTL of both builds from one source (a package per build), and the self-checking testbench of twelve runs in each build (19 s and 23 s in the sign-off command), with a partition-level bench for the reset pin in test mode. The bank SRAM's simulation model in `tb/models/` can hold one data bit at 1, so that one run tests BIST against a failing SRAM, which reports all 16 banks in the derivative.
+- Every level of both builds placed, routed and streamed to GDS, the partitions' views for the tops, and the whole sign-off of all four levels in one `make signoff` from a clean checkout, with release 1.0's layout byte-identical to the release's. The partition testbench also runs on each partition's synthesized and final netlists (`make bench-part-netlists`).
+- The derivative's floorplan as planned: four banks in two rows facing the channel, the context SRAM upright between banks 2 and 3 facing east into its register slot, its grid joined to its Metal4 pins by stacked vias and checked on every SRAM supply shape, and a top of 1.7 to 1 with its strips split by release 1.0's placement.
+- The hand-off set of all four levels (`make handoff`): GDS, LEF, Liberty at three corners, logical and physical netlists, SPEF at three corners, plain SDC of both modes read back against the project's constraints, and a manifest for each build.
+- The project's own checks, all passing on both builds: scan shift through every chain at each level, the four-state reset check, the floorplan and scan check of each level with the aspect ratios, the fixed outlines, the supply points against the routed top, the withdrawn-macro check (build and hand-off), the TopMetal2 spacing check, flat timing across the hierarchy in both modes at three corners, the clock report of insertion delay and skew, and for the derivative the slew at every clock-tree pin at every corner and mode. Each has been seen to fail on a bad input (`make flat-timing-selftest`, `check-tm2-selftest`, `check-outline-selftest`, `check-supply-points-selftest`, `check-release-selftest`, `clock-slew-selftest SET=eqam16`, `handoff-sdc-selftest`, `handoff-checks-selftest`, the scan and floorplan tests).
 
 ### Open and known weak
 
-- Mutant survivors: top 90 and 109, partition 16, 91, 108 and 110. Partition 12 is caught only by the partition-level bench, which the sign-off command counts in a normal run but not at a release. The bench's README gives the reason for each survivor. Both levels meet the mutant bars, at a release too.
-- The constraints set no maximum transition on clock paths, so the clock-pin slew check of the plan does not apply. Clock slew is 51 ps in the partition and 55 ps at the top.
-- SRAM-input hold at the fast corner is 0.091 ns, a little under the 0.1 ns that the kit's SRAMs are usually given. The worst hold of the top, 0.086 ns, is at an AHB input with a zero minimum input delay.
+Derivative:
+
+- Mutant survivors: top 0, 5, 6, 20, 91, 110 and 113, which leaves the top exactly at the bar of 26 of 30, and partition 25, 93, 101 and 105. The bench's README gives the reason for each.
+- The stuck-bit BIST run holds a bit of the bank SRAMs only. No model of the 512x32 can hold a bit, so the context SRAMs' flags (bits 5p+4) are only seen to read 0.
+- The top's own registers are clocked about 1 ns before the partitions' registers at the slow corner (2.21 against 3.17 ns), because the top's tree does not wait for the partitions' deeper trees. Top-to-partition setup gains from it and its hold pays: flat hold there is +0.099 ns at the fast corner. The partition's worst hold, +0.063 ns at fast, is under the 0.1 ns that the kit's SRAMs are usually given.
+- Flat setup from the stream inputs to the top's registers is +1.563 ns on the hand-off's parasitics, 0.12 ns under the level's sign-off figure, which comes from its own extraction.
+- Sign-off's electrical check passed the derivative's first routed partition, whose clock pins reached 0.310 ns at the slow corner against the constraints' clock-path limit of 0.25 ns, because its slew items hold pins to the Liberty limits. The project's own clock slew check is what holds the derivative to 0.25 ns.
+- One Metal1 loop on net `_06859_` at the top, which the router makes again whenever it routes the net. It is no open or short, and sign-off's routing, DRC and LVS pass.
+- The partition's drop was solved at the supply points of each of the four copies, and `u_part3` is the worst by about 1 uV, but the two levels' drops were never solved together. Dynamic drop and current density were not examined.
+- The kit's own antenna deck was not run on the derivative's GDS, and sign-off's DRC checked no density. The derivative was not run with the release bars of the sign-off command.
+
+Release 1.0, as released:
+
+- Mutant survivors: top 90 and 109, partition 16, 91, 108 and 110. Partition 12 is caught only by the partition-level bench, which the sign-off command counts in a normal run but not at a release. Both levels meet the mutant bars, at a release too.
+- The constraints set no maximum transition on clock paths. Clock slew is 51 ps in the partition and 55 ps at the top at the typical corner.
+- SRAM-input hold at the fast corner is 0.091 ns, and the worst hold of the top, 0.086 ns, is at an AHB input with a zero minimum input delay.
+- The router's antenna check and sign-off's count the gate area that the partition's view gives at Metal5 differently. The top's ECO puts a diode at every partition input with enough top-level wire (183). The derivative's top met a case where the diode did not help and puts a buffer there instead. Release 1.0 passed sign-off with its diodes, and the kit's antenna deck, run by hand on its GDS, found nothing.
+- The sign-off's DRC checked no density rules, and no metal or active fill was drawn in either build. Fill is left to the chip.
+
+Both builds:
+
 - The platform's RC settings leave the cut layers with a tenth of the kit's via resistance in the layout database, so the flow's own slack estimates and repairs are optimistic by a few tens of picoseconds. The timing views, the hand-off's parasitics, flat timing and sign-off use the kit's values.
-- The router's antenna check found no fault on a partition input with a long Metal4 wire, where sign-off's check found one, because they count the gate area that the partition's view gives at Metal5 differently. The top's ECO puts a diode at every partition input with enough top-level wire to matter (183), and the kit's own antenna deck, run by hand on the final top GDS, found nothing. That deck is not part of `make signoff` and has not been seen to fail on a bad input.
-- The partition's drop was solved with ideal supplies at the top's via points, so the two levels' drops add (about 0.10% together) and were never solved together. Dynamic drop and current density were not examined.
-- The sign-off's DRC checked no density rules at either level, and no metal or active fill was drawn. Fill is left to the chip. At the release the DRC left the kit's extra rules out, as the sign-off command does above 10,000 cells.
-- The partition's Liberty view times the top's sign-off, and flat timing on both netlists covers the paths across the boundary. Flat timing is the project's own check.
+- Flat timing is the project's own check. Sign-off times each top on its partition's Liberty view.
 
 Detail of what was run, and of what was not, is in [runs/](runs/index.rst).
 
@@ -66,18 +117,29 @@ Detail of what was run, and of what was not, is in [runs/](runs/index.rst).
 
 The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the open tools of the machine (OpenROAD, Yosys, Verilator, KLayout, Magic, Netgen), the sign-off command `signoff`, and the team's synthesis, layout, simulation and equivalence tools. Which tool runs which step, and their versions, is in [tools/README.rst](tools/README.rst). Build products go to `build/`.
 
+Most targets build one set of levels, chosen by `SET`: `SET=eqam` (the default) is release 1.0 with `eqam_part` and `eqam_top`, and `SET=eqam16` is the derivative with `eqam16_part` and `eqam16_top`. The derivative's outputs that belong to no level go to `build/eqam16/`.
+
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, sign-off groups lock, design, bench, coverage and mutants at the top and lock, design and bench at the partition, synthesis and placement of the partition with equivalence, early sign-off of both levels, the partition's fixed-outline self-test, the floorplan, scan shift, four-state reset and withdrawn-macro checks and the TopMetal2 checker's self-test |
-| `make all` | every level from the committed files to GDS, netlists, SPEF, LEF and Liberty views |
-| `make signoff` | `make all`, the supply points against the routed top, then `signoff run` on each level and the project's own checks (flat timing, clock report, TopMetal2, floorplan, fixed outlines, scan shift, four-state and withdrawn-macro) |
-| `make flat-timing clock-report` | flat timing of the routed top with its partitions, and clock insertion delay and skew |
-| `make release` | after `make signoff`, `signoff run --release` on each level |
-| `make supply-points` | the partition's supply points from the routed top, for its ir check (`make check-supply-points` compares them with the committed fragment) |
-| `make handoff` | both levels' GDS, LEF abstract, Liberty, netlists with and without supplies, SPEF and plain SDC in `build/handoff/`, with a manifest and a read-back of the SDC against the project's. `make handoff-sdc-selftest handoff-checks-selftest` show its checks failing on bad inputs |
-| `make bench` | the top-level testbench in the simulator, all runs (`make bench-part` the partition-level bench) |
+| `make ci` | the test command, see below |
+| `make all [SET=eqam16]` | every level of the set from the committed files to GDS, netlists, SPEF, LEF and Liberty views |
+| `make signoff` | both sets: release 1.0's `make all`, the supply points against its routed top, `signoff run` on both levels and the project's own checks, then `make check-release check-release-selftest`, then the same for the derivative with its clock slew check |
+| `make check-release` | release 1.0's final DEF and GDS against the release's SHA-256 in `runs/release-1.0.sha256` |
+| `make flat-timing clock-report [SET=eqam16]` | flat timing of the routed top with its partitions, and clock insertion delay and skew |
+| `make clock-slew SET=eqam16` | the slew at every clock-tree pin of both derivative levels, at each corner and mode, against the 0.25 ns limit of their constraints |
+| `make release [SET=eqam16]` | after `make signoff`, `signoff run --release` on each level of the set |
+| `make supply-points [SET=eqam16]` | the partition's supply points from the routed top, for its ir check (`make check-supply-points` compares them with the committed fragment) |
+| `make handoff` | both sets' GDS, LEF abstract, Liberty, netlists with and without supplies, SPEF and plain SDC in `build/handoff/`, with a manifest and a read-back of the SDC against the project's for each set. `make handoff-sdc-selftest handoff-checks-selftest` show its checks failing on bad inputs |
+| `make bench [SET=eqam16]` | the top-level testbench in the simulator, all runs (`make bench-part` the partition-level bench) |
 | `make units-coding units-part units-top` | unit benches of the coding units, the partition and the top |
 
-The landing checks are `.ci/run`, which installs pytest (and the KLayout module where Python lacks it) and runs `make ci`.
+The landing checks are `.ci/run`, which installs pytest (and the KLayout module where Python lacks it) and runs `make ci`. That runs four lanes side by side:
+
+| Lane | Build | Steps |
+| --- | --- | --- |
+| function | release 1.0 | model tests; sign-off groups lock, design, bench, coverage and mutants of `eqam_top`; lock, design and bench of `eqam_part` |
+| layout | release 1.0 | synthesis, fixed-outline self-test, placement and equivalence of the placed netlist of `eqam_part`, its early sign-off, floorplan and scan check and scan shift; the four-state reset check of `eqam_top`; synthesis and early sign-off of `eqam_top`; the withdrawn-macro check of the whole build folder and the TopMetal2 checker's self-test |
+| derivative function | derivative | sign-off groups lock, design, bench, coverage and mutants of `eqam16_top`; lock, design and bench of `eqam16_part` |
+| derivative layout | derivative | synthesis, fixed-outline self-test, placement and equivalence of the placed netlist of `eqam16_part`, its early sign-off, floorplan and scan check and scan shift; the four-state reset check of `eqam16_top`; synthesis and early sign-off of `eqam16_top` |
 
 Test inputs that the project writes itself are in `tests/cases/`. Run records are in [runs/](runs/index.rst).
