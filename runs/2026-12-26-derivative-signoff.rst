@@ -35,7 +35,7 @@ Clean runs of make signoff
     SIGNOFF PASS eqam16_top: 31 passed; not applicable: frozen, rebuilt, faults
     clock-slew: PASS, every clock pin of eqam16_part and eqam16_top within its limit in 12 sessions
 
-Release 1.0's figures in that run equal the release's (setup +1.005 and +2.118 ns, hold +0.091 and +0.086 ns, 11.3 and 77.2 mW). The derivative's final DEFs were byte-identical to those of the build in which the levels were closed and recorded, so the rebuild is repeatable. Commit 187ae9c then added the partition testbench on the partition's netlists to ``make signoff``, where it passed on the derivative's build (both seeds on the synthesized and the final netlist), and commit 38ee6de made the derivative share release 1.0's global-route, route and partition ECO scripts, which rebuilt its layout byte-identical. The table gives the derivative's figures of the run on 9d95c27.
+Release 1.0's figures in that run equal the release's (setup +1.005 and +2.118 ns, hold +0.091 and +0.086 ns, 11.3 and 77.2 mW). The derivative's final DEFs were byte-identical to those of the build in which the levels were closed and recorded, so the rebuild is repeatable. Commit 187ae9c then added the partition testbench on the partition's netlists to ``make signoff``, and commit 38ee6de made the derivative share release 1.0's global-route, route and partition ECO scripts. ``make signoff`` ran again on a clean checkout of 38ee6de in the same way, beside a CI run of that commit for its first 22 minutes, and took 5,426 s, with ``make handoff`` after it in 81 s. Every level ended in SIGNOFF PASS again, ``make check-release`` found release 1.0's layout byte-identical again, the partition testbench passed on both seeds on the synthesized and final netlists of both builds' partitions, and the hand-off's withdrawn-macro check read all 48 files of both sets. The derivative's GDS was byte-identical to that of the run on 9d95c27, and every main figure of the four sign-off reports was equal. The table gives the derivative's figures, which are the same in both runs.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Alturas-EQAM is the ITU-T J.83 Annex B QAM encoder bank of the cable node chip, 
 
 ![eqam16_top, routed](doc/images/eqam16_top_routed.png)
 
-The picture is drawn by `make layout-pictures SET=eqam16` from the routed derivative top, whose layout is that of the sign-off runs below (commit 9d95c27 and later).
+The picture is drawn by `make layout-pictures SET=eqam16` from the routed derivative top, whose layout is that of the sign-off run below (commit 38ee6de).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the floorplan in [doc/floorplan.rst](doc/floorplan.rst), the bank map in [doc/bank_map.rst](doc/bank_map.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Both builds are described in each of them.
 
@@ -12,7 +12,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ### Sixteen-channel derivative
 
-Measured at 105 MHz on the derivative, from `make signoff` run on a clean checkout of commit 9d95c27 with an empty build folder ([runs/2026-12-26-derivative-signoff.rst](runs/2026-12-26-derivative-signoff.rst), main figures in `runs/signoff.csv`). The last column names the check or the project's own target that gave each figure, all in that same run.
+Measured at 105 MHz on the derivative, from `make signoff` run on a clean checkout of commit 38ee6de with an empty build folder ([runs/2026-12-26-derivative-signoff.rst](runs/2026-12-26-derivative-signoff.rst), main figures in `runs/signoff.csv`). The last column names the check or the project's own target that gave each figure, all in that same run.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -66,7 +66,7 @@ Release 1.0 is commit 64d3340. Measured at 105 MHz on the three-channel build, f
 
 ### Sixteen-channel derivative
 
-Both derivative levels are **signed off**: `make signoff` on a clean checkout of commit 9d95c27 ended in SIGNOFF PASS for `eqam16_part` and then `eqam16_top`, after release 1.0's two levels, and every project check passed for both builds. No item stands in `signoff/pending` or `tb/pending`. The derivative has not been run with the sign-off command's release bars (`make release SET=eqam16`), and no release of it is declared. `make handoff` builds its views beside release 1.0's.
+Both derivative levels are **signed off**: `make signoff` on a clean checkout of commit 38ee6de ended in SIGNOFF PASS for `eqam16_part` and then `eqam16_top`, after release 1.0's two levels, and every project check passed for both builds. No item stands in `signoff/pending` or `tb/pending`. The derivative has not been run with the sign-off command's release bars (`make release SET=eqam16`), and no release of it is declared. `make handoff` builds its views beside release 1.0's. Commits after 38ee6de change documents only.
 
 The derivative's RTL is frozen at commit 3c7d978, the last change to `rtl/eqam16/`, and the rest of `rtl/` is release 1.0's frozen RTL. At freeze the partition synthesizes to 17,336 cells (309,926 um2 of standard cells) and places as 21,473 cells (397,248 um2). The top synthesizes to 15,689 cells on the partition's view and places as 20,234 cells (411,265 um2). Both outlines are fixed in the floorplan scripts at the figures that the specification derives at freeze, 1,950.24 x 975.24 um (1,901,952 um2) for the partition and 2,348.16 x 3,991.68 um (9,373,103 um2) for the top, and each floorplan stops when a netlist no longer fits it (`make check-outline-selftest SET=eqam16`).
 
