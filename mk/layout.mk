@@ -127,7 +127,10 @@ eco-part: $(PART_LAYOUT)/6_final.def
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) \
   $(call stage_script,$(TOP),floorplan,eqam_top) $(call stage_script,$(TOP),pdn,eqam_top)
 TOP_PLACE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) $(call stage_script,$(TOP),place,eqam_top)
-TOP_CTS_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/clock.tcl $(CLOCK_REPAIR) $(call stage_script,$(TOP),cts,eqam_top)
+# the derivative's top tree builder reads a copy of the partition's slow view, which its script writes
+TREE_BUILDER_VIEW := $(if $(filter eqam,$(SET)),,flow/common/cts_view.tcl)
+TOP_CTS_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/clock.tcl $(CLOCK_REPAIR) $(TREE_BUILDER_VIEW) \
+  $(call stage_script,$(TOP),cts,eqam_top)
 TOP_GROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) $(call stage_script,$(TOP),groute,eqam_top)
 TOP_ROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) $(call stage_script,$(TOP),route,eqam_top)
 TOP_ECO_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/eco.tcl flow/common/pin_diodes.tcl $(call stage_script,$(TOP),eco,eqam_top)

@@ -1,6 +1,16 @@
 # Top clock trees: core_clk to the strips and the four partitions, hclk to the AHB slave, then repair
 
 set script_dir [file dirname [info script]]
+
+# The tree builder balances the top's registers against each partition's clock pin plus the late
+# insertion delay of the partition's view (2.54 ns at slow, its latest register), and here builds the
+# top's branches about 1 ns short of that once routed. It reads a copy of the slow view with 0.9 ns
+# more, which brings the top's registers to the partitions' port registers within about 0.2 ns.
+source $script_dir/../common/cts_view.tcl
+set insertion_offset 0.9
+set ::env(BLOCK_LIBS) [tree_builder_libs $::env(BLOCK_LIBS) slow_1p08V_125C core_clk $insertion_offset \
+  $::env(LAYOUT_DIR)/cts_view]
+
 set timing_corners {slow_1p08V_125C fast_1p32V_m40C}
 source $script_dir/../common/read_design.tcl
 source $script_dir/../common/reports.tcl
@@ -12,8 +22,7 @@ set signal_layers Metal2-TopMetal1
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-# The partitions' core_clk pins are sinks whose views give the insertion delay of their own trees,
-# so the top's registers are balanced against the partitions' registers.
+# The partitions' core_clk pins are sinks with the insertion delay set above.
 set cluster_size 8
 set buffer_distance 160
 set max_skew 0.25
@@ -48,6 +57,7 @@ write_settings $layout_dir/3_cts.settings [dict create \
   cts_buffer_distance_um $buffer_distance \
   cts_max_skew_ns $max_skew \
   clock_slew_aim_ns $slew_aim \
+  partition_insertion_offset_ns $insertion_offset \
   hold_margin_ns $hold_margin]
 write_stage 3_cts
 puts "cts: $stage_summary(3_cts)"
