@@ -11,8 +11,9 @@ set signal_layers Metal2-TopMetal1
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-# The partitions' core_clk pins are sinks whose views give the insertion delay of their own trees,
-# so the top's registers are balanced against the partitions' registers.
+# The partitions' core_clk pins are sinks, and the tree builder balances the top's registers against
+# each pin plus the late insertion delay of the partition's view. It builds the top's branches short
+# of that, so the top's registers are clocked about 0.5 ns ahead of the partitions' at slow.
 set cluster_size 8
 set buffer_distance 160
 set max_skew 0.25
