@@ -76,11 +76,12 @@ ci:
 # stops the run before the partition is signed off.
 SIGNOFF_JOBS ?= 12
 
-# Both sets: release 1.0, its layout compared with the release's, then the derivative.
+# Both sets, each with its layout compared with its release's: release 1.0, then the derivative.
 signoff:
 	$(MAKE) SET=eqam signoff-set
 	$(MAKE) SET=eqam check-release check-release-selftest
 	$(MAKE) SET=eqam16 signoff-set
+	$(MAKE) SET=eqam16 check-release check-release-selftest
 
 signoff-set: all
 	$(MAKE) check-supply-points
@@ -114,3 +115,4 @@ help:
 	@echo "make ci                 the landing checks"
 	@echo "make signoff            rebuild everything and run sign-off on both levels"
 	@echo "make release            sign-off of both levels with the release bars, after make signoff"
+	@echo "make check-release      the set's final DEF and GDS against its release's SHA-256 (1.0 for eqam, 1.1 for eqam16)"
