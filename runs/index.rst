@@ -143,3 +143,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - 0 / 0
      - 0 / 0
      - 397,248 / 411,265
+   * - :doc:`2026-12-26-top-clock-balance`
+     - eqam16 top
+     - tree builder given 0.9 ns more partition insertion, GDS, whole sign-off with ``--record``, flat timing
+     - +2.377
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 402,051

@@ -16,19 +16,19 @@ eqam16_part,timed_endpoints,22493
 eqam16_part,wire_length_um,1.18673e+06
 eqam16_top,bench_latency_constant_symbols,9.214
 eqam16_top,bench_rs_cycles_per_symbol,3.0001
-eqam16_top,cell_area_um2,411265
+eqam16_top,cell_area_um2,402051
 eqam16_top,core_area_um2,9.3731e+06
 eqam16_top,die_area_um2,9.3731e+06
 eqam16_top,excepted_endpoints,13229
 eqam16_top,exceptions,11
-eqam16_top,hold_slack_ns,0.083022
+eqam16_top,hold_slack_ns,0.108555
 eqam16_top,max_delays_ns,29.523
 eqam16_top,period_ns,9.523
-eqam16_top,power_mw,77.8907
-eqam16_top,setup_slack_ns,1.68255
+eqam16_top,power_mw,77.6647
+eqam16_top,setup_slack_ns,2.37722
 eqam16_top,synth_cells,15689
 eqam16_top,timed_endpoints,25588
-eqam16_top,wire_length_um,1.59413e+06
+eqam16_top,wire_length_um,1.57182e+06
 eqam_part,bench_latency_constant_symbols,9.214
 eqam_part,bench_rs_cycles_per_symbol,3.0004
 eqam_part,cell_area_um2,315245
