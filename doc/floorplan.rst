@@ -91,7 +91,9 @@ Static IR drop is at most 3% per rail in total. Because the drops of the levels 
 Clocks
 ------
 
-``core_clk`` and ``hclk`` enter at the west edge. Each partition has its own ``core_clk`` tree, built with the SRAM clock pins early where the read path gains from it, and the top's tree is balanced against the insertion delay that the partition's timing views give. IHP's fanout limit of 8 also binds the clock buffers. The clock trees, routing and their figures are recorded in ``runs/``.
+``core_clk`` and ``hclk`` enter at the west edge. Each partition has its own ``core_clk`` tree, built with the SRAM clock pins early where the read path gains from it. IHP's fanout limit of 8 also binds the clock buffers. The clock trees, routing and their figures are recorded in ``runs/``.
+
+The top's tree builder balances the top's registers against each partition's clock pin plus the late insertion delay that the partition's view gives, which is that of its latest register (2.07 ns at slow in release 1.0). It builds the top's branches short of that figure, and routing shortens them a little more. In release 1.0 the top's registers are therefore clocked about 0.59 ns ahead of the partitions' at the slow corner (2.53 to 2.72 ns against 3.08 to 3.29 ns for ``u_part0``, from the clock report). Flat timing covers every path across that offset, and the worst hold from the top into a partition is +0.131 ns at the fast corner.
 
 Sixteen-channel derivative
 --------------------------
@@ -191,3 +193,5 @@ Clocks of the derivative
 The derivative's constraints hold every clock pin to 0.25 ns of transition at every corner. The tree builder aims its slew at the registers' clock pins only, so the flow repairs the rest after the tree is built: the driver of any clock net with a pin over 0.225 ns at the slow corner, in the placement estimate, takes the next buffer size, and at the top each clock port gets a ``sg13g2_buf_16`` beside its pin so that the port's own driver sees a short wire. In the partition this took the net that feeds the context SRAM's clock buffer from 0.343 ns to 0.194 ns. ``make clock-slew SET=eqam16`` reads every clock pin on the final layouts with the hand-off's parasitics.
 
 The partition's SRAM clocks are joined to the tree at the latest tree level that arrives at least 0.8 ns ahead of the registers' mean arrival. The tree's levels lie about 0.6 ns apart, more than the 0.3 ns window that release 1.0's join searches, so the derivative takes the level itself, which gives the banks a lead of about 1.4 ns.
+
+The derivative's partition view gives a late insertion of 2.54 ns at slow, and with it the tree builder clocked the top's registers about 1 ns ahead of the partitions' (1.97 to 2.26 ns against 3.04 to 3.29 ns). That cost 1,472 hold buffers, most of them on the 796 paths into the partitions. The derivative's top therefore hands the tree builder a copy of the slow view with 0.9 ns more insertion delay, a figure taken from four trial layouts, and timing still reads the view itself. The top's registers are now clocked at 3.29 to 3.59 ns and the partitions' at 3.16 to 3.47 ns at slow (1.37 to 1.57 ns against 1.30 to 1.44 ns at fast), within about 0.2 ns of the partitions' port registers, and the top needs 555 hold buffers. The tree builder's answer to the offset is not monotonic, so after any change to the top's netlist or placement the clock report must be read again.

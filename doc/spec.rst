@@ -73,6 +73,8 @@ The timing modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``tes
 
 In the derivative the transition at every pin of a clock path is held to 0.25 ns, at every corner and in both modes. A register's clock pin is usually held to 150 ps at the typical corner, and cells at the slow corner switch about 1.7 times slower than at typical, which gives 255 ps, taken down to 0.25 ns. ``make signoff`` reads the slew at every pin of each clock tree of the derivative's levels at each corner and in each mode, and fails where one is over the limit. Release 1.0's constraints set no transition limit on clock paths.
 
+Each partition has its own ``core_clk`` tree inside it, and the top's tree drives the partitions' clock pins and the top's own registers. Paths between the levels are timed flat, so any skew between the top's registers and the partitions' is seen there. In the derivative the top's registers are clocked within about 0.2 ns of the partitions' at every corner (mean insertion 3.51 ns against 3.30 to 3.37 ns at slow). Release 1.0's top registers are clocked ahead of its partitions' by about 0.59 ns at slow and 0.17 ns at fast, which its flat timing covers. :doc:`floorplan` gives how each tree was built.
+
 Data flow
 ---------
 
