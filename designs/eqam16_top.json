@@ -81,7 +81,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_crossing",
-      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=1 +ctx_stuck=31",
       "+test=reset_random +seed=2 +sram_stuck=63"
     ]
   },

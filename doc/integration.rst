@@ -267,7 +267,7 @@ Insertion delay from the top's clock pins was measured flat, with every partitio
      - 0.338 to 0.366 (0.354)
      - clock report
 
-The partitions' registers hang about 0.59 ns behind the top's at the slow corner. That offset makes up most of the 0.81 ns spread from the ``core_clk`` pin, and flat timing covers the paths across it: the worst hold from the top into a partition is 0.131 ns at the fast corner.
+The partitions' registers hang about 0.59 ns behind the top's at the slow corner, because the top's tree builder falls short of the late insertion delay that the partition's view gives (:doc:`floorplan`, Clocks). That offset makes up most of the 0.81 ns spread from the ``core_clk`` pin, and flat timing covers the paths across it: the worst hold from the top into a partition is 0.131 ns at the fast corner.
 
 The port budgets count from the mean clock arrival at the block's registers. A chip register that talks to the block gets the full budget when its own clock arrives at that mean, and gains or loses the difference otherwise.
 
@@ -431,7 +431,7 @@ BIST is run through the registers of :doc:`interface` (Register map):
 3. ``STATUS.BIST_BUSY`` is 1 while March C- runs over every SRAM of every partition. A write that enables a channel is rejected until it ends.
 4. Read ``BIST_RESULT`` until ``DONE`` (bit 31) is 1. In the three-channel build bits 5p+2 to 5p flag banks 0 to 2 of partition p and bit 5p+3 its context SRAM. Bit 5p+4 reads 0.
 
-A BIST run takes about 10,300 core cycles (0.1 ms), ten operations for each of 1,024 addresses and the drain of the fail flags. In the sign-off's bench the ``registers`` run finished two BIST runs in a row 10,298 cycles apart. The bench's second random-reset run held bit 63 of every bank at 1 and read ``BIST_RESULT`` = 0x80039CE7, which flags every bank and no context SRAM.
+A BIST run takes about 10,300 core cycles (0.1 ms), ten operations for each of 1,024 addresses and the drain of the fail flags. In the sign-off's bench the ``registers`` run finished two BIST runs in a row 10,298 cycles apart. The bench's second random-reset run held bit 63 of every bank at 1 and read ``BIST_RESULT`` = 0x80039CE7, which flags every bank and no context SRAM. The first held bit 31 of every context SRAM at 1, a bit that traffic never reads, and read 0x80042108, which flags every context SRAM and no bank. Each of the 16 flags has thus been seen set, at the bit that the register table gives it.
 
 Runs cited
 ----------
@@ -482,18 +482,18 @@ The partitions stand unrotated at x = 347.52 um, ``u_part0`` at y = 3,015.72 um 
      - ``eqam16_top``
    * - static drop, worst rail
      - 0.028%, fed at the 884 VDD and 816 VSS points where the top's straps meet ``u_part3``
-     - 0.064%, fed along its TopMetal2 straps
+     - 0.063%, fed along its TopMetal2 straps
    * - power on the workload (typical corner)
      - 13.9 mW
-     - 77.9 mW, each partition copy counted with its own run's power
+     - 77.7 mW, each partition copy counted with its own run's power
    * - ``core_clk`` insertion to the registers, slow corner
      - 2.52 ns (sign-off of the partition)
-     - top's registers 1.97 to 2.26 ns, partitions' registers 3.03 to 3.29 ns (``make clock-report SET=eqam16``)
+     - top's registers 3.29 to 3.59 ns, partitions' registers 3.16 to 3.47 ns (``make clock-report SET=eqam16``)
    * - clock pins, worst transition at slow against 0.25 ns
      - 0.200 ns
-     - 0.221 ns
+     - 0.232 ns
    * - scan chains
      - four of 942 to 943 flops
      - the partitions' 16 on bits 0 to 15, four of the top's own on ``core_clk`` (794 to 795 flops) on bits 16 to 19 and one on ``hclk`` (746) on bit 20
 
-The partitions' registers are clocked about 1 ns after the top's at the slow corner, and flat timing covers the paths across that offset: the worst hold from the top into a partition is +0.099 ns at the fast corner. ``BIST_RESULT`` flags banks 0 to 3 of partition p in bits 5p to 5p+3 and its context SRAM in bit 5p+4. The bench's stuck-bit run read 0x8007BDEF, every bank and no context SRAM.
+The top's registers are clocked within about 0.2 ns of the partitions' registers at every corner (at fast, 1.37 to 1.57 ns against 1.30 to 1.44 ns), and flat timing covers every path between the levels. Its worst hold from the top into a partition is +0.347 ns and back +0.330 ns, both at the fast corner. ``BIST_RESULT`` flags banks 0 to 3 of partition p in bits 5p to 5p+3 and its context SRAM in bit 5p+4. The bench's two stuck-bit runs read 0x8007BDEF with a bit stuck in every bank and 0x80084210 with a bit stuck in every context SRAM, so each of the 20 flags has been seen set.

@@ -4,7 +4,6 @@ BENCH_DIR := $(SET_DIR)/tb
 BENCH_BIN := $(BENCH_DIR)/verilator/eqam_tb
 BENCH_THREADS ?= 4
 
-SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # The derivative takes the shared RTL with its own package and levels from rtl/$(SET)/, and the
 # bench's EQAM16 define gives it the derivative's size, top and vectors.
 ifeq ($(SET),eqam)
@@ -18,9 +17,8 @@ BENCH_DEFINE := EQAM16
 VECTOR_DIR := tb/vectors16
 endif
 BENCH_MODELS = tests/units/top/sg13g2_slgcp_1.sv \
-    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv \
-    $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+    tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
 BENCH_TB = tb/tb_pkg.sv tb/tb_ahb_master.sv tb/tb_stream_mux.sv tb/tb_symbol_check.sv tb/eqam_tb.sv
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 
@@ -36,7 +34,7 @@ BENCH_RUNS := \
     +test=reset_core \
     +test=reset_fabric \
     +test=reset_crossing \
-    +test=reset_random+seed=1 \
+    +test=reset_random+seed=1+ctx_stuck=31 \
     +test=reset_random+seed=2+sram_stuck=63
 BENCH_PERIOD_NS ?= 9.523
 BENCH_4STATE_RUN ?= +test=registers
