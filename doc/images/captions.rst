@@ -38,6 +38,8 @@ registers. The logic fills the channel between the rows, the gap between banks 0
 west strip of 347.52 um and the east strip of 50.40 um beside the column of four partitions.
 
 Both derivative pictures were made by ``make layout-pictures SET=eqam16`` on the layout of
-``make layout-part layout-top SET=eqam16`` with the scripts of commit 9d95c27. The routed partition
-holds 21,473 cells (397,248 um2) in 1950.24 x 975.24 um, and the routed top 20,234 cells of its own
-(411,265 um2) in 2348.16 x 3991.68 um.
+``make layout-part layout-top SET=eqam16``, the partition with the scripts of commit 9d95c27 and the
+top with those of commit edb7959, whose tree builder is given the partition's insertion delay with
+0.9 ns added. The routed partition holds 21,473 cells (397,248 um2) in 1950.24 x 975.24 um, and the
+routed top 19,607 cells of its own (402,051 um2) in 2348.16 x 3991.68 um. Both layouts are those of
+release 1.1.
