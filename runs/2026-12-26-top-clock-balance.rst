@@ -95,7 +95,7 @@ The derivative's top tree stage now hands the tree builder a copy of the partiti
      - 918
      - 750
 
-The builder's answer to the offset is not monotonic (0.75 ns clocked the top's registers later than 0.9 ns did), so the setting holds for this netlist and placement, and the clock report has to be read again after either changes. An offset of 0.9 ns puts the top's registers within about 0.2 ns of the partitions' port registers at every corner: the mean skew from the top into ``u_part0`` is -0.194 ns at slow and the one back is +0.042 ns. It also removed 917 of the 1,472 hold buffers, which had mostly sat on the 796 paths into the partitions, and raised the worst flat setup from 1.563 to 2.125 ns, which is now inside a partition. The worst flat hold, 0.092 ns from a top register to a symbol output at the fast corner, lies on the top's own output timing and is no worse than the top's sign-off figure.
+The builder's answer to the offset is not monotonic (0.75 ns clocked the top's registers later than 0.9 ns did), so the setting holds for this netlist and placement, and the clock report has to be read again after either changes. An offset of 0.9 ns puts the top's registers within about 0.2 ns of the partitions' port registers at every corner: the mean skew from the top into ``u_part0`` is -0.194 ns at slow and the one back is +0.042 ns. It also removed 917 of the 1,472 hold buffers, which had mostly sat on the 796 paths into the partitions, and raised the worst flat setup from 1.563 to 2.125 ns, which is now inside a partition. The worst flat hold, +0.092 ns from a top register to a symbol output at the fast corner, lies on the top's own output timing, 0.017 ns under the rebuilt top's sign-off figure (+0.109 ns), which comes from the sign-off's own extraction. Before, the worst flat hold (+0.099 ns) lay on the paths into the partitions.
 
 Flat timing before and after
 ----------------------------

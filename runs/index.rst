@@ -152,3 +152,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - 0
      - 0
      - 402,051
+   * - :doc:`2026-12-26-release-1.1`
+     - eqam16 part / top
+     - release 1.1: ``make signoff`` of all four levels, ``make handoff`` and ``make release SET=eqam16`` from a clean checkout of b8c9afb, SIGNOFF PASS at every level and at the release bars
+     - +1.291 / +2.377
+     - 0 / 0
+     - +0.063 / +0.109
+     - 0 / 0
+     - 0 / 0
+     - 397,248 / 402,051
