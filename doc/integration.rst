@@ -3,7 +3,7 @@ Alturas-EQAM integration
 
 The encoder bank goes into the chip as one hard block, ``eqam_top``. It holds the four copies of the partition ``eqam_part`` in one column between a west and an east strip of top-level logic, and it carries its own TopMetal2 supply straps, which are also its supply pins. This page gives what the chip needs to place, feed, clock, reset and test the block. The ports, registers and their rules are in :doc:`interface`, and the floorplan of both levels is in :doc:`floorplan`.
 
-Every figure comes from the runs of release 1.0, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of the release commit, and each table names the check or run that gave it (see `Runs cited`_). A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout.
+Every figure comes from the runs of release 1.0, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of the release commit, and each table names the check or run that gave it (see `Runs cited`_). The last section gives the sixteen-channel derivative, ``eqam16_top``, which is release 1.1, with the figures of release 1.1's runs. A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout.
 
 Views
 -----
@@ -451,7 +451,7 @@ Runs cited
 Sixteen-channel derivative
 --------------------------
 
-The derivative goes into the chip as ``eqam16_top``, with four copies of ``eqam16_part``. It is integrated the same way as release 1.0: the same clocks, resets, modes, port budgets, supply layers and hand-off files, and the block's own TopMetal2 straps as its supply pins. Its views are in ``build/handoff/eqam16_top`` and ``build/handoff/eqam16_part``, listed in ``build/handoff/MANIFEST_eqam16.sha256``, with the SDC read-back in ``build/handoff/readback_eqam16.txt``. Every figure below is from ``make signoff`` and ``make handoff`` on a clean checkout of the commit that the README names for the derivative (see :doc:`the derivative's sign-off record <../runs/2026-12-26-derivative-signoff>`).
+The derivative goes into the chip as ``eqam16_top``, with four copies of ``eqam16_part``. It is integrated the same way as release 1.0: the same clocks, resets, modes, port budgets, supply layers and hand-off files, and the block's own TopMetal2 straps as its supply pins. Its views are in ``build/handoff/eqam16_top`` and ``build/handoff/eqam16_part``, listed in ``build/handoff/MANIFEST_eqam16.sha256``, with the SDC read-back in ``build/handoff/readback_eqam16.txt``. Every figure below is from ``make signoff``, ``make handoff`` and ``make release SET=eqam16`` on a clean checkout of release 1.1's commit, b8c9afb (see :doc:`the release record <../runs/2026-12-26-release-1.1>` and :doc:`the clock balance record <../runs/2026-12-26-top-clock-balance>`).
 
 .. list-table::
    :header-rows: 1

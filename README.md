@@ -4,38 +4,41 @@ Alturas-EQAM is the ITU-T J.83 Annex B QAM encoder bank of the cable node chip, 
 
 ![eqam16_top, routed](doc/images/eqam16_top_routed.png)
 
-The picture is drawn by `make layout-pictures SET=eqam16` from the routed derivative top, whose layout is that of the sign-off run below (commit 38ee6de).
+The picture is drawn by `make layout-pictures SET=eqam16` from the routed derivative top, whose layout is that of release 1.1 (commit b8c9afb).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the floorplan in [doc/floorplan.rst](doc/floorplan.rst), the bank map in [doc/bank_map.rst](doc/bank_map.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst). Both builds are described in each of them.
 
 ## Targets and results
 
-### Sixteen-channel derivative
+### Release 1.1, the sixteen-channel derivative
 
-Measured at 105 MHz on the derivative, from `make signoff` run on a clean checkout of commit 38ee6de with an empty build folder ([runs/2026-12-26-derivative-signoff.rst](runs/2026-12-26-derivative-signoff.rst), main figures in `runs/signoff.csv`). The last column names the check or the project's own target that gave each figure, all in that same run.
+Release 1.1 is commit b8c9afb. Measured at 105 MHz on the derivative, from `make signoff`, `make handoff` and `make release SET=eqam16` run on a clean checkout of that commit with an empty build folder ([runs/2026-12-26-release-1.1.rst](runs/2026-12-26-release-1.1.rst), main figures in `runs/signoff.csv`). The last column names the check or the project's own target that gave each figure, all in those same runs.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| core clock, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | slack >= 0 | partition +1.291 ns (shift), top +1.683 ns (func) | sign-off of each level |
-| hold at fast, 0.05 ns uncertainty | slack >= 0 | partition +0.063 ns, top +0.083 ns | sign-off of each level |
-| flat timing across the hierarchy, func and shift, three corners | slack >= 0 | setup +1.563 ns (input port to top register), hold +0.099 ns (top to partition) | `make flat-timing SET=eqam16` |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | slack >= 0 | partition +1.291 ns (shift), top +2.377 ns (func) | sign-off of each level |
+| hold at fast, 0.05 ns uncertainty | slack >= 0 | partition +0.063 ns, top +0.109 ns | sign-off of each level |
+| flat timing across the hierarchy, func and shift, three corners | slack >= 0 | setup +2.125 ns (inside a partition), hold +0.092 ns (top register to output port), top to partition +0.347 ns and back +0.330 ns | `make flat-timing SET=eqam16` |
+| top's registers against the partitions' port registers | balanced | within about 0.2 ns at every corner (mean 3.51 ns against 3.30 to 3.37 ns at slow) | `make clock-report SET=eqam16` |
 | fabric clock 50 MHz, scan shift 25 MHz | met in both modes | met (shift and func timed at every corner) | sign-off of each level |
 | stream 3.8 ns, symbols 4.8 ns, AHB 10 ns in and 9 ns out | port budgets in the constraints | sdc, constrained and exceptions pass at both levels | sign-off of each level |
-| clock transition at every pin of each clock tree, every corner and mode | 0.25 ns | partition 0.200 ns, top 0.221 ns (`core_clk`) and 0.130 ns (`hclk`), all at slow | `make clock-slew SET=eqam16` |
-| outline at RTL freeze, fixed | 52% in the partition, 2 to 1 and 1.7 to 1 | 1,950.24 x 975.24 um (1,901,952 um2, 2.00 to 1), 2,348.16 x 3,991.68 um (9,373,103 um2, 1.70 to 1) | floorplan stage, `make check-floorplan-part check-floorplan-top SET=eqam16` |
+| clock transition at every pin of each clock tree, every corner and mode | 0.25 ns | partition 0.200 ns, top 0.232 ns (`core_clk`) and 0.124 ns (`hclk`), all at slow | `make clock-slew SET=eqam16` |
+| outline at RTL freeze, fixed | partition 1,902,000 um2, top 9,374,000 um2, 2 to 1 and 1.7 to 1 | 1,950.24 x 975.24 um (1,901,952 um2, 2.00 to 1), 2,348.16 x 3,991.68 um (9,373,103 um2, 1.70 to 1) | sign-off goals, `make check-floorplan-part check-floorplan-top SET=eqam16` |
 | starting utilization in the partition | 52% | 51.9% at floorplan, 54.3% placed | `make check-floorplan-part SET=eqam16` |
 | plain channels between partitions | at most 30 um | 30.0 um | `make check-floorplan-top SET=eqam16` |
-| static IR drop, per rail | 2% partition, 1% top | 0.028% partition (fed at the 884 VDD and 816 VSS points where the top's straps meet `u_part3`), 0.064% top | sign-off ir |
+| static IR drop, per rail | 2% partition, 1% top | 0.028% partition (fed at the 884 VDD and 816 VSS points where the top's straps meet `u_part3`), 0.063% top | sign-off ir |
 | TopMetal2 lines wider than 5 um beside each other over 50 um | at least 5 um apart | 0 violations | `make check-tm2 SET=eqam16` |
 | RS throughput | at most 4 cycles per RS symbol | 3.0001 | throughput run |
 | latency constant C | at most 16 symbol periods | 160 core cycles on every byte, 9.21 symbol periods at 6.047 Msymbol/s, `LATENCY` reads 160 | every run |
 | scan chains | about 1,000 flops at most | partition four of 942 to 943, top four of 794 to 795 on `core_clk` and one of 746 on `hclk` | `make check-floorplan-part check-floorplan-top SET=eqam16`, scan shift |
 | coverage, all runs together | 90% of lines and branches | partition 100% / 99.3%, top 100% / 99.6% | sign-off coverage |
-| mutants caught, all / control | 85% / 70% | partition 29 of 30 / 17 of 20, top 26 of 30 / 17 of 20 | sign-off mutants |
-| cells (plan) | about 79,000 | 4 x 16,248 + 14,667 = 79,659 logic cells, 4 x 21,473 + 20,234 = 106,126 placed | sign-off size and placement |
-| power on the sustained workload | | partition 13.9 mW, top 77.9 mW | sign-off power |
+| mutants caught, all / control | 85% / 70% | partition 29 of 30 / 17 of 20, top 28 of 30 / 17 of 20, the same at the release | sign-off mutants |
+| BIST flags seen set by a stuck bit | all 20 | all 20 (0x8007BDEF banks, 0x80084210 context SRAMs) | random-reset runs |
+| cells (plan) | about 79,000 | 4 x 16,248 + 14,667 = 79,659 logic cells, 4 x 21,473 + 19,607 = 105,499 placed | sign-off size and placement |
+| power on the sustained workload | | partition 13.9 mW, top 77.7 mW | sign-off power |
 | withdrawn 2048x64 SRAM in the build and the hand-off | none | none | `make check-withdrawn` |
-| release 1.0 rebuilt from this checkout | final DEF and GDS equal to the release's | byte-identical (SHA-256) | `make check-release` |
+| release 1.0 and 1.1 rebuilt from this checkout | final DEF and GDS equal to each release's | byte-identical (SHA-256) | `make check-release`, `make check-release SET=eqam16` |
+| release bars of the sign-off command | SIGNOFF PASS | SIGNOFF PASS at both levels | `make release SET=eqam16` |
 
 ### Release 1.0
 
@@ -66,9 +69,9 @@ Release 1.0 is commit 64d3340. Measured at 105 MHz on the three-channel build, f
 
 ### Sixteen-channel derivative
 
-Both derivative levels are **signed off**: `make signoff` on a clean checkout of commit 38ee6de ended in SIGNOFF PASS for `eqam16_part` and then `eqam16_top`, after release 1.0's two levels, and every project check passed for both builds. No item stands in `signoff/pending` or `tb/pending`. The derivative has not been run with the sign-off command's release bars (`make release SET=eqam16`), and no release of it is declared. `make handoff` builds its views beside release 1.0's. Commits after 38ee6de change documents only.
+Both derivative levels are **signed off** and released as **1.1** (commit b8c9afb). `make signoff` on a clean checkout of that commit ended in SIGNOFF PASS for `eqam16_part` and `eqam16_top`, after release 1.0's two levels, with both builds' final DEF and GDS byte-identical to their releases' and every project check passing for both builds. `make release SET=eqam16` then passed the sign-off command's release bars at both derivative levels. The release notes are [doc/release-1.1.rst](doc/release-1.1.rst). No item stands in `signoff/pending` or `tb/pending`. `make handoff` builds the derivative's views beside release 1.0's. Commits after b8c9afb change documents only.
 
-The derivative's RTL is frozen at commit 3c7d978, the last change to `rtl/eqam16/`, and the rest of `rtl/` is release 1.0's frozen RTL. At freeze the partition synthesizes to 17,336 cells (309,926 um2 of standard cells) and places as 21,473 cells (397,248 um2). The top synthesizes to 15,689 cells on the partition's view and places as 20,234 cells (411,265 um2). Both outlines are fixed in the floorplan scripts at the figures that the specification derives at freeze, 1,950.24 x 975.24 um (1,901,952 um2) for the partition and 2,348.16 x 3,991.68 um (9,373,103 um2) for the top, and each floorplan stops when a netlist no longer fits it (`make check-outline-selftest SET=eqam16`).
+The derivative's RTL is frozen at commit 3c7d978, the last change to `rtl/eqam16/`, and the rest of `rtl/` is release 1.0's frozen RTL. At freeze the partition synthesizes to 17,336 cells (309,926 um2 of standard cells) and places as 21,473 cells (397,248 um2). The top synthesizes to 15,689 cells on the partition's view and places as 19,607 cells (402,051 um2). Both outlines are fixed in the floorplan scripts at the figures that the specification derives at freeze, 1,950.24 x 975.24 um (1,901,952 um2) for the partition and 2,348.16 x 3,991.68 um (9,373,103 um2) for the top, and each floorplan stops when a netlist no longer fits it (`make check-outline-selftest SET=eqam16`).
 
 ### Release 1.0
 
@@ -78,7 +81,8 @@ Release 1.0's RTL is frozen at commit 3540dd5. At freeze the partition synthesiz
 
 ### Closed
 
-- The specification, interface and bank map for both builds, the reference model with its tests, the RTL of both builds from one source (a package per build), and the self-checking testbench of twelve runs in each build (19 s and 23 s in the sign-off command), with a partition-level bench for the reset pin in test mode. The bank SRAM's simulation model in `tb/models/` can hold one data bit at 1, so that one run tests BIST against a failing SRAM, which reports all 16 banks in the derivative.
+- The specification, interface and bank map for both builds, the reference model with its tests, the RTL of both builds from one source (a package per build), and the self-checking testbench of twelve runs in each build, with a partition-level bench for the reset pin in test mode. The simulation models of both SRAMs in `tb/models/` can hold one data bit at 1, so that two runs test BIST against failing banks and failing context SRAMs, and between them every flag of `BIST_RESULT` is seen set in both builds (16 and 20).
+- The derivative top's clock tree is balanced against the partitions' port registers to within about 0.2 ns at every corner, from 1 ns before ([runs/2026-12-26-top-clock-balance.rst](runs/2026-12-26-top-clock-balance.rst)).
 - Every level of both builds placed, routed and streamed to GDS, the partitions' views for the tops, and the whole sign-off of all four levels in one `make signoff` from a clean checkout, with release 1.0's layout byte-identical to the release's. The partition testbench also runs on each partition's synthesized and final netlists (`make bench-part-netlists`).
 - The derivative's floorplan as planned: four banks in two rows facing the channel, the context SRAM upright between banks 2 and 3 facing east into its register slot, its grid joined to its Metal4 pins by stacked vias and checked on every SRAM supply shape, and a top of 1.7 to 1 with its strips split by release 1.0's placement.
 - The hand-off set of all four levels (`make handoff`): GDS, LEF, Liberty at three corners, logical and physical netlists, SPEF at three corners, plain SDC of both modes read back against the project's constraints, and a manifest for each build.
@@ -88,18 +92,18 @@ Release 1.0's RTL is frozen at commit 3540dd5. At freeze the partition synthesiz
 
 Derivative:
 
-- Mutant survivors: top 0, 5, 6, 20, 91, 110 and 113, which leaves the top exactly at the bar of 26 of 30, and partition 25, 93, 101 and 105. The bench's README gives the reason for each.
-- The stuck-bit BIST run holds a bit of the bank SRAMs only. No model of the 512x32 can hold a bit, so the context SRAMs' flags (bits 5p+4) are only seen to read 0.
-- The top's own registers are clocked about 1 ns before the partitions' registers at the slow corner (2.21 against 3.17 ns), because the top's tree does not wait for the partitions' deeper trees. Top-to-partition setup gains from it and its hold pays: flat hold there is +0.099 ns at the fast corner. The partition's worst hold, +0.063 ns at fast, is under the 0.1 ns that the kit's SRAMs are usually given.
-- Flat setup from the stream inputs to the top's registers is +1.563 ns on the hand-off's parasitics, 0.12 ns under the level's sign-off figure, which comes from its own extraction.
+- Mutant survivors: top 5, 6, 91, 110 and 113 (28 of 30 caught), and partition 25, 93, 101 and 105. Top 6 needs 32,768 errors on one channel, about 118 million core cycles, and top 113 changes nothing that the specification promises at the ports. The bench's README gives the reason for each.
+- The top's tree builder reads the partition's insertion delay with 0.9 ns added, a figure taken from four trial layouts. Its answer to that offset is not monotonic, so the clock report must be read again after any change to the top's netlist or placement.
+- The partition's worst hold, +0.063 ns at fast, is under the 0.1 ns that the kit's SRAMs are usually given.
+- On the hand-off's parasitics, flat setup from the stream inputs to the top's registers is +2.336 ns and flat hold from the top's registers to the symbol outputs +0.092 ns at fast, 0.04 ns and 0.017 ns under the top's sign-off figures, which come from the sign-off's own extraction.
 - Sign-off's electrical check passed the derivative's first routed partition, whose clock pins reached 0.310 ns at the slow corner against the constraints' clock-path limit of 0.25 ns, because its slew items hold pins to the Liberty limits. The project's own clock slew check is what holds the derivative to 0.25 ns.
-- One Metal1 loop on net `_06859_` at the top, which the router makes again whenever it routes the net. It is no open or short, and sign-off's routing, DRC and LVS pass.
 - The partition's drop was solved at the supply points of each of the four copies, and `u_part3` is the worst by about 1 uV, but the two levels' drops were never solved together. Dynamic drop and current density were not examined.
-- The kit's own antenna deck was not run on the derivative's GDS, and sign-off's DRC checked no density. The derivative was not run with the release bars of the sign-off command.
+- The kit's own antenna deck passed on the derivative top's final GDS, run by hand (1,490 s), and is not part of `make signoff`. Sign-off's DRC checked no density, and at the release it left the kit's extra rules out.
 
 Release 1.0, as released:
 
-- Mutant survivors: top 90 and 109, partition 16, 91, 108 and 110. Partition 12 is caught only by the partition-level bench, which the sign-off command counts in a normal run but not at a release. Both levels meet the mutant bars, at a release too.
+- Mutant survivors: top 90 and 109, partition 16, 91, 108 and 110. Partition 12, which only the partition-level bench caught at the release, is now caught by the main bench's `reset_core` run too. Both levels meet the mutant bars, at a release too.
+- The top's registers are clocked about 0.59 ns ahead of the partitions' at the slow corner, because the tree builder falls short of the partition view's insertion delay. Flat timing covers every path across that offset.
 - The constraints set no maximum transition on clock paths. Clock slew is 51 ps in the partition and 55 ps at the top at the typical corner.
 - SRAM-input hold at the fast corner is 0.091 ns, and the worst hold of the top, 0.086 ns, is at an AHB input with a zero minimum input delay.
 - The router's antenna check and sign-off's count the gate area that the partition's view gives at Metal5 differently. The top's ECO puts a diode at every partition input with enough top-level wire (183). The derivative's top met a case where the diode did not help and puts a buffer there instead. Release 1.0 passed sign-off with its diodes, and the kit's antenna deck, run by hand on its GDS, found nothing.
@@ -124,7 +128,7 @@ Most targets build one set of levels, chosen by `SET`: `SET=eqam` (the default) 
 | `make ci` | the test command, see below |
 | `make all [SET=eqam16]` | every level of the set from the committed files to GDS, netlists, SPEF, LEF and Liberty views |
 | `make signoff` | both sets: release 1.0's `make all`, the supply points against its routed top, `signoff run` on both levels and the project's own checks, then `make check-release check-release-selftest`, then the same for the derivative with its clock slew check |
-| `make check-release` | release 1.0's final DEF and GDS against the release's SHA-256 in `runs/release-1.0.sha256` |
+| `make check-release [SET=eqam16]` | the set's final DEF and GDS against its release's SHA-256, `runs/release-1.0.sha256` for release 1.0 and `runs/release-1.1.sha256` for the derivative |
 | `make flat-timing clock-report [SET=eqam16]` | flat timing of the routed top with its partitions, and clock insertion delay and skew |
 | `make clock-slew SET=eqam16` | the slew at every clock-tree pin of both derivative levels, at each corner and mode, against the 0.25 ns limit of their constraints |
 | `make release [SET=eqam16]` | after `make signoff`, `signoff run --release` on each level of the set |
