@@ -102,7 +102,7 @@ Derivative:
 
 Release 1.0, as released:
 
-- Mutant survivors: top 90 and 109, partition 16, 91, 108 and 110. Partition 12, which only the partition-level bench caught at the release, is now caught by the main bench's `reset_core` run too. Both levels meet the mutant bars, at a release too.
+- Mutant survivors: top 90 and 109, partition 16, 91, 108 and 110. Partition 12 survived at the release, where only the main bench counts, and the main bench's `reset_core` run now catches it. Both levels meet the mutant bars, at a release too.
 - The top's registers are clocked about 0.59 ns ahead of the partitions' at the slow corner, because the tree builder falls short of the partition view's insertion delay. Flat timing covers every path across that offset.
 - The constraints set no maximum transition on clock paths. Clock slew is 51 ps in the partition and 55 ps at the top at the typical corner.
 - SRAM-input hold at the fast corner is 0.091 ns, and the worst hold of the top, 0.086 ns, is at an AHB input with a zero minimum input delay.
