@@ -16,7 +16,7 @@
     "rtl/part_ingress.sv",
     "rtl/part_encoder.sv",
     "rtl/part_output.sv",
-    "rtl/eqam_part.sv",
+    "rtl/eqam16/eqam_part.sv",
     "rtl/eqam16/eqam16_part.sv"
   ],
   "inc": [],
@@ -37,11 +37,12 @@
     "files": [
       "rtl/top_channel.sv",
       "rtl/top_ingress.sv",
-      "rtl/top_strip.sv",
+      "rtl/eqam16/top_strip.sv",
       "rtl/top_crossing.sv",
-      "rtl/top_status.sv",
+      "rtl/eqam16/event_counter.sv",
+      "rtl/eqam16/top_status.sv",
       "rtl/ahb_crossing.sv",
-      "rtl/ahb_slave.sv",
+      "rtl/eqam16/ahb_slave.sv",
       "rtl/bist_sequencer.sv",
       "rtl/eqam16/eqam16_top.sv",
       "tb/tb_pkg.sv",

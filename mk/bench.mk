@@ -11,8 +11,10 @@ BENCH_RTL = rtl/eqam_pkg.sv $(filter-out rtl/eqam_pkg.sv,$(sort $(wildcard rtl/*
 BENCH_DEFINE :=
 VECTOR_DIR := tb/vectors
 else
-BENCH_RTL = rtl/$(SET)/eqam_pkg.sv $(filter-out rtl/eqam_pkg.sv rtl/eqam_top.sv,$(sort $(wildcard rtl/*.sv))) \
-    $(filter-out rtl/$(SET)/eqam_pkg.sv,$(sort $(wildcard rtl/$(SET)/*.sv)))
+BENCH_OWN = $(sort $(wildcard rtl/$(SET)/*.sv))
+BENCH_RTL = rtl/$(SET)/eqam_pkg.sv \
+    $(filter-out rtl/eqam_top.sv $(addprefix rtl/,$(notdir $(BENCH_OWN))),$(sort $(wildcard rtl/*.sv))) \
+    $(filter-out rtl/$(SET)/eqam_pkg.sv,$(BENCH_OWN))
 BENCH_DEFINE := EQAM16
 VECTOR_DIR := tb/vectors16
 endif

@@ -15,7 +15,9 @@ RTL_DIR ?= rtl
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 else
 RTL_DIR := $(SET_DIR)/rtl
-RTL_SOURCES := $(filter-out rtl/eqam_pkg.sv rtl/eqam_top.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/$(SET)/*.sv)
+# A unit that the set has its own copy of replaces the shared file of the same name.
+RTL_OWN := $(wildcard rtl/$(SET)/*.sv)
+RTL_SOURCES := $(filter-out rtl/eqam_top.sv $(addprefix rtl/,$(notdir $(RTL_OWN))),$(wildcard rtl/*.sv)) $(RTL_OWN)
 RTL_FILES := $(sort $(addprefix $(RTL_DIR)/,$(notdir $(RTL_SOURCES))))
 
 $(RTL_DIR)/sources.sha256: FORCE

@@ -135,6 +135,7 @@ module eqam16_top
   ahb_slave u_ahb (
     .hclk           (hclk),
     .hresetn        (hresetn),
+    .scan_en        (scan_en),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
@@ -224,6 +225,7 @@ module eqam16_top
   top_status u_status (
     .clk           (core_clk),
     .rst_n         (cfg_rst_n),
+    .scan_en       (scan_en),
     .count_null    (count_null),
     .count_error   (count_error),
     .count_resync  (count_resync),
@@ -256,14 +258,29 @@ module eqam16_top
 
   always_ff @(posedge core_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
-      load_valid_mid   <= 1'b0;
-      load_chan_mid    <= '0;
-      load_payload_mid <= '0;
+      load_valid_mid <= 1'b0;
+      load_chan_mid  <= '0;
     end else begin
-      load_valid_mid   <= load_valid;
-      load_chan_mid    <= load_chan;
-      load_payload_mid <= load_payload;
+      load_valid_mid <= load_valid;
+      load_chan_mid  <= load_chan;
     end
+  end
+
+  // The strips read the payload only with load_valid_mid, so it is clocked only with a load.
+  logic payload_clk;
+
+  clock_gate u_payload_gate (
+    .clk        (core_clk),
+    .enable     (load_valid),
+    .test_enable(scan_en),
+    .gated_clk  (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n)
+      load_payload_mid <= '0;
+    else
+      load_payload_mid <= load_payload;
   end
 
   // mid-column stage of the BIST broadcast and the fail flags
@@ -303,6 +320,7 @@ module eqam16_top
       .clk             (core_clk),
       .core_rst_n      (core_rst_n),
       .cfg_rst_n       (cfg_rst_n),
+      .scan_en         (scan_en),
       .load_valid      (load_valid_mid),
       .load_chan       (load_chan_mid),
       .load_enable     (load_payload_mid[36]),
