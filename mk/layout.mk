@@ -24,8 +24,10 @@ PART_PLACED_NETLIST := $(PART_LAYOUT)/2_place.v
 PART_EARLY_INPUT := $(PART_LAYOUT)/2_place.def
 PART_VIEW_LIB ?= $(PART_LAYOUT)/$(PART)_slow_1p08V_125C.lib
 
-LAYOUT_COMMON := flow/common/read_design.tcl flow/common/floorplan.tcl flow/common/scan.tcl flow/common/reports.tcl $(LAYOUT_HOOKS)
-LAYOUT_TIMED := flow/common/read_design.tcl flow/common/reports.tcl flow/common/repair.tcl $(LAYOUT_HOOKS)
+# the derivative's stages set the kit's via resistances again, which release 1.0's do not
+CUT_RESISTANCE := $(if $(filter eqam,$(SET)),,flow/common/cut_resistance.tcl)
+LAYOUT_COMMON := flow/common/read_design.tcl flow/common/floorplan.tcl flow/common/scan.tcl flow/common/reports.tcl $(LAYOUT_HOOKS) $(CUT_RESISTANCE)
+LAYOUT_TIMED := flow/common/read_design.tcl flow/common/reports.tcl flow/common/repair.tcl $(LAYOUT_HOOKS) $(CUT_RESISTANCE)
 PART_VIEWS := $(PART_LAYOUT)/$(PART).lef $(foreach corner,$(LAYOUT_CORNERS),$(PART_LAYOUT)/$(PART)_$(corner).lib)
 TOP_VIEWS := $(TOP_LAYOUT)/$(TOP).lef $(foreach corner,$(LAYOUT_CORNERS),$(TOP_LAYOUT)/$(TOP)_$(corner).lib)
 PART_LIBS := $(foreach corner,$(LAYOUT_CORNERS),$(PART_LAYOUT)/$(PART)_$(corner).lib)

@@ -2,6 +2,12 @@
 
 set script_dir [file dirname [info script]]
 source $script_dir/../common/read_design.tcl
+
+# The platform's RC settings leave the cut layers a tenth of the kit's via resistance. The derivative
+# sets the kit's values again, so that this stage's estimates and repairs see what sign-off extracts.
+source $script_dir/../common/cut_resistance.tcl
+restore_cut_resistances $tech_lef
+
 source $script_dir/../common/floorplan.tcl
 source $script_dir/../common/scan.tcl
 source $script_dir/../common/reports.tcl

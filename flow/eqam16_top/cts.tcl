@@ -13,6 +13,12 @@ set ::env(BLOCK_LIBS) [tree_builder_libs $::env(BLOCK_LIBS) slow_1p08V_125C core
 
 set timing_corners {slow_1p08V_125C fast_1p32V_m40C}
 source $script_dir/../common/read_design.tcl
+
+# The platform's RC settings leave the cut layers a tenth of the kit's via resistance. The derivative
+# sets the kit's values again, so that this stage's estimates and repairs see what sign-off extracts.
+source $script_dir/../common/cut_resistance.tcl
+restore_cut_resistances $tech_lef
+
 source $script_dir/../common/reports.tcl
 source $script_dir/../common/clock.tcl
 source $script_dir/../common/clock_repair.tcl
