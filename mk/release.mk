@@ -28,3 +28,14 @@ check-release-selftest: $(BUILD)/$(PART)/layout/6_final.def
 	    cat $(RELEASE_CHECK)/run.log; echo "check-release-selftest: a changed DEF passed" >&2; exit 1; fi
 	@cat $(RELEASE_CHECK)/run.log
 	@echo "check-release-selftest: a changed DEF of $(PART) fails against $(RELEASE_HASHES)"
+
+# Release 1.0's synthesized netlists, compared on every landing, so that a change of a shared file
+# that reaches release 1.0 fails within minutes and not only in the whole rebuild.
+.PHONY: check-release-netlists
+RELEASE_NETLISTS := runs/release-1.0-netlists.sha256
+
+check-release-netlists: $(BUILD)/eqam_part/synth/eqam_part.v $(BUILD)/eqam_top/synth/eqam_top.v
+	@test "$(SET)" = eqam || { echo "check-release-netlists: release 1.0's netlists are built with SET=eqam" >&2; exit 1; }
+	@$(call compare_release,$(RELEASE_NETLISTS),$(BUILD)) \
+	    || { echo "check-release-netlists: a synthesized netlist of release 1.0 differs from $(RELEASE_NETLISTS)" >&2; exit 1; }
+	@echo "check-release-netlists: both synthesized netlists are byte-identical to release 1.0's"

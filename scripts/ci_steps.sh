@@ -38,6 +38,7 @@ layout_lane() {
     run_step scan_shift_part make scan-shift-part
     run_step xcheck make xcheck
     run_step synth_top make synth-top
+    run_step release_netlists make check-release-netlists
     run_step early_top make early-top
     run_step withdrawn make check-withdrawn
     run_step tm2_selftest make check-tm2-selftest
