@@ -26,6 +26,8 @@ PART_VIEW_LIB ?= $(PART_LAYOUT)/$(PART)_slow_1p08V_125C.lib
 
 # the derivative's stages set the kit's via resistances again, which release 1.0's do not
 CUT_RESISTANCE := $(if $(filter eqam,$(SET)),,flow/common/cut_resistance.tcl)
+# and its global route and ECO stages repair the clock slew on routed wires
+CLOCK_SLEW_ROUTED := $(if $(filter eqam,$(SET)),,flow/common/clock.tcl flow/common/clock_slew_routed.tcl)
 LAYOUT_COMMON := flow/common/read_design.tcl flow/common/floorplan.tcl flow/common/scan.tcl flow/common/reports.tcl $(LAYOUT_HOOKS) $(CUT_RESISTANCE)
 LAYOUT_TIMED := flow/common/read_design.tcl flow/common/reports.tcl flow/common/repair.tcl $(LAYOUT_HOOKS) $(CUT_RESISTANCE)
 PART_VIEWS := $(PART_LAYOUT)/$(PART).lef $(foreach corner,$(LAYOUT_CORNERS),$(PART_LAYOUT)/$(PART)_$(corner).lib)
@@ -87,9 +89,9 @@ PART_PLACE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(call stage_sc
 # the derivative's trees are repaired for clock slew, which release 1.0 does not constrain
 CLOCK_REPAIR := $(if $(filter eqam,$(SET)),,flow/common/clock_repair.tcl)
 PART_CTS_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/clock.tcl $(CLOCK_REPAIR) $(call stage_script,$(PART),cts,eqam_part)
-PART_GROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(call stage_script,$(PART),groute,eqam_part)
+PART_GROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(CLOCK_SLEW_ROUTED) $(call stage_script,$(PART),groute,eqam_part)
 PART_ROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(call stage_script,$(PART),route,eqam_part)
-PART_ECO_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/eco.tcl $(call stage_script,$(PART),eco,eqam_part)
+PART_ECO_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(CLOCK_SLEW_ROUTED) flow/common/eco.tcl $(call stage_script,$(PART),eco,eqam_part)
 PART_VIEW_INPUTS := $(PART_SDC) $(LAYOUT_TECH) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/abstract.tcl
 
 $(PART_LAYOUT)/1_floorplan.stamp: $(PART_FLOORPLAN_INPUTS) FORCE
@@ -133,9 +135,9 @@ TOP_PLACE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) $(c
 TREE_BUILDER_VIEW := $(if $(filter eqam,$(SET)),,flow/common/cts_view.tcl)
 TOP_CTS_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/clock.tcl $(CLOCK_REPAIR) $(TREE_BUILDER_VIEW) \
   $(call stage_script,$(TOP),cts,eqam_top)
-TOP_GROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) $(call stage_script,$(TOP),groute,eqam_top)
+TOP_GROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(CLOCK_SLEW_ROUTED) $(PART_VIEWS) $(call stage_script,$(TOP),groute,eqam_top)
 TOP_ROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) $(call stage_script,$(TOP),route,eqam_top)
-TOP_ECO_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/eco.tcl flow/common/pin_diodes.tcl $(call stage_script,$(TOP),eco,eqam_top)
+TOP_ECO_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(CLOCK_SLEW_ROUTED) $(PART_VIEWS) flow/common/eco.tcl flow/common/pin_diodes.tcl $(call stage_script,$(TOP),eco,eqam_top)
 TOP_VIEW_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(PART_VIEWS) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/abstract.tcl
 
 $(TOP_LAYOUT)/1_floorplan.stamp: $(TOP_FLOORPLAN_INPUTS) FORCE

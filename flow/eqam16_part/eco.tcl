@@ -12,6 +12,8 @@ restore_cut_resistances $tech_lef
 source $script_dir/../common/reports.tcl
 source $script_dir/../common/repair.tcl
 source $script_dir/../common/eco.tcl
+source $script_dir/../common/clock.tcl
+source $script_dir/../common/clock_slew_routed.tcl
 set ::clock_tree_built 1
 read_constraints func
 
@@ -21,12 +23,28 @@ extract_for_timing $rcx_rules
 report_timed_stage 6_eco_before
 
 set before [net_pins]
+
+# Clock pins over the limit on the extracted wires, before anything else moves. The wires of a
+# resized driver keep their extracted parasitics until routing, because the extractor stops on a
+# cell that overlaps its neighbours.
+set clock_slew_aim 0.235
+set clock_resized {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set upsized [upsize_slow_clock_drivers $clock_slew_aim]
+  if {![llength $upsized]} {
+    break
+  }
+  lappend clock_resized {*}$upsized
+}
 set faulted [lsort -unique [tool_hook wiring_faults]]
 remove_fillers
 global_route -start_incremental
 set hold_margin 0.05
 repair_both_modes $hold_margin
 set locked [lock_placed_cells]
+foreach inst $clock_resized {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 release_cells $locked
 set rerouted [destroy_changed_wires $before]
@@ -55,6 +73,8 @@ report_timed_stage 6_final
 write_settings $layout_dir/6_final.settings [dict create \
   signal_layers $signal_layers \
   hold_margin_ns $hold_margin \
+  clock_slew_aim_ns $clock_slew_aim \
+  clock_drivers_upsized [llength $clock_resized] \
   rerouted_nets $rerouted]
 puts "eco: $stage_summary(6_final), $route_summary(6_final)"
 if {$markers > 0} {

@@ -11,6 +11,8 @@ restore_cut_resistances $tech_lef
 
 source $script_dir/../common/reports.tcl
 source $script_dir/../common/repair.tcl
+source $script_dir/../common/clock.tcl
+source $script_dir/../common/clock_slew_routed.tcl
 set ::clock_tree_built 1
 read_constraints func
 
@@ -31,6 +33,18 @@ dict for {layer share} $adjustments {
 global_route_without_overflow -verbose
 estimate_parasitics -global_routing
 report_timed_stage 4_groute_first
+
+# Clock pins over the limit on the global routes take a larger driver now, so that hold is repaired
+# on the tree that detailed routing will build.
+set clock_slew_aim 0.22
+set clock_resized {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set upsized [upsize_slow_clock_drivers $clock_slew_aim]
+  if {![llength $upsized]} {
+    break
+  }
+  lappend clock_resized {*}$upsized
+}
 
 set hold_margin 0.05
 global_route -start_incremental
@@ -60,6 +74,8 @@ write_settings $layout_dir/4_groute.settings [dict create \
   signal_layers $signal_layers \
   layer_adjustments [join [dict values $adjustments] ,] \
   hold_margin_ns $hold_margin \
+  clock_slew_aim_ns $clock_slew_aim \
+  clock_drivers_upsized [llength $clock_resized] \
   antenna_nets $antenna_nets]
 write_stage 4_groute
 write_guides $layout_dir/4_groute.guide
