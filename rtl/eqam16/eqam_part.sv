@@ -447,10 +447,11 @@ module eqam_part
   assign perf_symbol = perf_symbol_q;
 
   // checks
+  // With scan_en high every configuration gate is open, so the configuration may change then.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_config_check
     config_static_while_enabled: assert property (
       @(posedge clk) disable iff (!core_rst_n)
-      (enable_q[c] && $past(enable_q[c])) |->
+      (enable_q[c] && $past(enable_q[c]) && !$past(scan_en)) |->
         ($stable(qam256_q[c]) && $stable(depth_q[3*c +: 3]) && $stable(incr_q[32*c +: 32])))
       else $error("configuration of channel %0d changed while it is enabled", c);
   end
