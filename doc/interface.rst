@@ -108,7 +108,7 @@ Top ports
      - in
      - 1 each
      - static
-     - 0 in functional use. With ``test_mode`` = 1 and ``scan_en`` = 0 the bank works as in functional use, except that both resets act on the flops at once, without their synchronizers
+     - 0 in functional use. With ``test_mode`` = 1 and ``scan_en`` = 0 the bank works as in functional use, except that both resets act on the flops at once, without their synchronizers. ``scan_en`` = 1 opens every clock gate, so in the derivative (release 1.2) the gated registers of :doc:`spec`, Clock gating, load in every cycle: counters count, and channel registers and core shadows take whatever their inputs carry
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20 or 21

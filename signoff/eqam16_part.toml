@@ -55,3 +55,10 @@ top = "eqam_part_tb"
 files = ["tb/eqam_part_tb.sv"]
 defines = ["EQAM16"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# configuration gates opened by scan_en while a channel runs
+[[extra_bench]]
+top = "eqam16_part_gating_tb"
+files = ["tests/gating/eqam16_part_gating_tb.sv"]
+defines = ["EQAM16"]
+plusargs = ["+seed=1", "+seed=2"]

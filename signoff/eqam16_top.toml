@@ -113,3 +113,10 @@ scheme = "qualified"
 from = ["u_crossing.read_data"]
 to = ["u_ahb.ahb_hrdata"]
 reason = "read data is held by the core from its acknowledge until the request falls, and the fabric captures it on the synchronized acknowledge"
+
+# channel registers, counters and core shadows loaded with scan_en high
+[[extra_bench]]
+top = "eqam16_gating_tb"
+files = ["tb/tb_pkg.sv", "tb/tb_ahb_master.sv", "tests/gating/eqam16_gating_tb.sv"]
+defines = ["EQAM16"]
+plusargs = ["+seed=1", "+seed=2"]
