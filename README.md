@@ -61,6 +61,7 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the open tools of the machine
 | `make check-release [SET=eqam16]` | the set's final DEF and GDS against its release record |
 | `make flat-timing clock-report [SET=eqam16]` | flat timing of the routed top with its partitions, clock insertion delay and skew |
 | `make clock-slew SET=eqam16` | slew at every clock-tree pin of both derivative levels against 0.25 ns |
+| `make stage-power SET=eqam16 LEVEL=part STAGE=3_cts` | power of one layout stage (`LEVEL` part or top, any `STAGE` with a database) on the sustained workload at the typical corner, from a gate-level run of its netlist and placement parasitics, in `build/eqam16/power/`, with the enable of every clock gate (`make stage-power-selftest` shows it failing on bad inputs) |
 | `make supply-points [SET=eqam16]` | the partition's supply points from the routed top (`make check-supply-points` compares them with the committed fragment) |
 | `make handoff` | the views of both sets in `build/handoff/`, with a manifest and an SDC read-back for each set |
 | `make bench [SET=eqam16]` | the top-level testbench in the simulator (`make bench-part` for the partition bench) |
