@@ -134,3 +134,38 @@ The plan of the derivative was reviewed in the same way, against the requirement
      - C on every byte of every run of the derivative's testbench, its spread over all 16 channels, the four channels of a partition aligned on a trellis group, and ``LATENCY`` read as 160
 
 The derivative's main figures were recomputed and hold. With a 10 um keep-out counted on every SRAM, the south row of the partition needs 2 x 794.48 + 201.34 + 30 + 100 = 1,920.30 um, and the 52% rule gives a partition about 1,951.7 um wide, from about 370,000 um2 of cells (release 1.0's 285,821 um2 scaled by the first synthesis, 18,021 against 13,982 cells) and 1,192,962 um2 of SRAMs with keep-outs (4 x 794.48 x 346.46 + 456.64 x 201.34), 1,904,501 um2 of core at 2 to 1. The 105 MHz clock is 12.8% above the 93.07 MHz that four 256-QAM channels need, C is 9.2 symbol periods at 6.047 Msymbol/s against the limit of 16, and a channel mouth of about 283 um (976 - 2 x 346.46) gives the partition's 220 west-edge pins about 1.3 um each and its 36 symbol pins about 7.9 um each.
+
+Power recovery of the derivative
+--------------------------------
+
+The plan for release 1.2, which brings the derivative to 12.5 mW a partition and 70.0 mW for the block on the sustained workload, was reviewed once against the requirements and the whole plan, with the split of the 7.66 mW cut between the levels and the saving of gating the top's held registers recomputed. Its rows are numbered P1 to P4, and the runs are in :doc:`../runs/2026-12-26-power-recovery`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Changes were to be judged at placement, where the clocks are ideal. The top's 748 clock buffers (5.70 mW), the partition's 2.52 ns insertion, the 555 hold buffers and the upsized cells do not exist there, so three of the five candidates show no change by construction, and a clock gate shows only its registers' clock pins, not the leaf buffers below it.
+     - high
+     - Each change is judged alone after clock tree synthesis and hold repair, on placement parasitics, the partition first and the top on the partition's new view. The routed, extracted figure of sign-off is the final one.
+     - ``make stage-power`` on the clock tree stage of each variant, the table of changes in the power run record, and the sign-off power of the routed levels
+   * - P2
+     - The block target rests on the partitions. At 12.5 mW a partition saves 4 x 1.38 = 5.52 mW of the 7.66 mW, and even without its whole clock network (5.70 mW) the top would leave 71.96 mW. The plan's one partition lever, its insertion, was said to come from the SRAM read path, which closes at slow without a lead. The lead serves the SRAM inputs' hold.
+     - high
+     - The partition's breakdown comes first and names its own candidates. The read-data registers of the banks and the context SRAM and the configuration registers at the pin edge go behind gates. The tree is left as the clock-path transition limit and the hold of the SRAM inputs set it.
+     - the partition's breakdown by group and instance with gate enable fractions, and its routed power against 12.5 mW (sign-off power)
+   * - P3
+     - A counter written as ``if (event) count <= count + 1`` behind a gate enabled by the same event keeps the count under a mutant of either enable, and a mutant that cuts ``scan_en`` from a gate's test enable is never seen, because every functional run holds ``scan_en`` low.
+     - medium
+     - A register behind a gate loads in every cycle that its gate is open, so the gate is its only enable. New runs raise ``scan_en`` and see the gated registers load.
+     - the extra benches ``eqam16_gating_tb`` and ``eqam16_part_gating_tb`` (``tests/gating/README.rst``), and the mutants of both derivative levels at the release bars
+   * - P4
+     - ``top_status`` is shared, and a switch inside it for the derivative could rename release 1.0's counter flops, so that release 1.0's DEF and GDS differ from their record. The comparison ran only in ``make signoff``, outside CI.
+     - medium
+     - Every change for the derivative is its own copy under ``rtl/eqam16/``, its constraints and its layout scripts. Shared RTL, the ``clock_gate`` wrapper, the synthesis script and the common flow scripts do not change. CI compares release 1.0's synthesized netlists with ``runs/release-1.0-netlists.sha256``.
+     - ``make check-release-netlists`` in CI, seen to fail on a register renamed in the shared ``top_status``, and ``make check-release`` for release 1.0 in the clean ``make signoff``

@@ -379,6 +379,53 @@ BIST
 
 A March C- sequencer in the top, in the ``core_clk`` domain, broadcasts operations (address, write or read, data value) to a BIST slave in each partition. The slave applies them to its ``CHANNELS`` banks and the context SRAM (four SRAMs in release 1.0 and five in the derivative) through their BIST ports, compares read data with the expected word one cycle later, and keeps a sticky fail flag for each SRAM. Addresses 512 and above are applied to the banks only. The sequencer leaves at least one idle cycle before and after ``A_BIST_EN`` changes, as the SRAM requires. BIST runs only while every channel is disabled.
 
+Clock gating
+------------
+
+A register behind a clock gate draws almost no clock power while it holds. Both builds gate the per-channel state of the partition's units (30 gates in release 1.0's partition, 40 in the derivative's). From release 1.2 the derivative also gates the registers in the table below, which the power breakdown of release 1.1 showed holding in almost every cycle (:doc:`../runs/2026-12-26-power-recovery`). Each gate is a ``clock_gate`` placed near its registers. Its enable is a register, or a short function of registers of its own clock domain, and its test enable is ``scan_en``. A register behind a gate loads in every cycle in which the gate is open, so the gate is its only enable. In scan shift every gate is open and every register shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Gates
+     - Gate opens when
+   * - partition
+     - ``qam256_q``, ``depth_q``, ``incr_q`` of channel ``c`` (36 flops)
+     - one per channel
+     - ``enable_q[c]`` is low
+   * - partition
+     - ``bank_dout_q[c]``, the 64 read-data flops of bank ``c``
+     - one per bank
+     - bank ``c`` was read at the previous edge, through either port (``bank_read_q[c]``)
+   * - partition
+     - ``ctx_dout_q``, the 32 read-data flops of the context SRAM
+     - one
+     - the context SRAM was read at the previous edge (``ctx_read_q``)
+   * - top
+     - the four 16-bit event counters of each channel in ``top_status``
+     - one per counter (64)
+     - its registered event (``null_event[c]`` and so on) is high
+   * - top
+     - ``PERF_BUSY[p]`` and ``PERF_SYMBOLS[p]`` counters
+     - one per counter (8)
+     - the west strip's registered pulse is high
+   * - top
+     - the core shadows of channel ``c`` in its ``top_strip`` (37 flops)
+     - one per channel (16)
+     - the load bus carries channel ``c`` (``load_valid_mid`` with ``load_chan_mid``)
+   * - top
+     - the mid-column load payload (37 flops)
+     - one
+     - ``load_valid`` is high
+   * - top, ``hclk``
+     - ``CH_CTRL[c]`` and ``CH_INCR[c]`` of channel ``c`` (37 flops)
+     - one per channel (16)
+     - an accepted write of that channel's ``CH_CTRL`` or ``CH_INCR`` ends
+
+Nothing changes at a port in any cycle. The configuration of a channel can change only while the channel is disabled, and the top sends every field with the enable in one cycle, so the partition's configuration registers take the new value in the cycle that enables the channel, as before. A fabric reset clears the shadows while a channel runs, and the partition's copy then follows one cycle after ``enable_q`` falls, while the channel is stopped. An SRAM holds ``A_DOUT`` until its next read, so a read-data register clocked only after a read holds the value that it held before. The strips read the load payload only with ``load_valid_mid``.
+
 Scan
 ----
 
