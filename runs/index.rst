@@ -161,3 +161,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - 0 / 0
      - 0 / 0
      - 397,248 / 402,051
+   * - :doc:`2026-12-26-power-recovery`
+     - eqam16 part / top
+     - clock gates on held registers, each change judged at the clock tree stage, routed clock-slew repair, top view offset 0.6 ns, whole sign-off of both levels with ``--record`` (SIGNOFF PASS, 11.74 mW and 57.58 mW)
+     - +0.957 / +2.296
+     - 0 / 0
+     - +0.080 / +0.094
+     - 0 / 0
+     - 0 / 0
+     - 398,843 / 386,870
