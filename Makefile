@@ -115,4 +115,4 @@ help:
 	@echo "make ci                 the landing checks"
 	@echo "make signoff            rebuild everything and run sign-off on both levels"
 	@echo "make release            sign-off of both levels with the release bars, after make signoff"
-	@echo "make check-release      the set's final DEF and GDS against its release's SHA-256 (1.0 for eqam, 1.1 for eqam16)"
+	@echo "make check-release      the set's final DEF and GDS against its release's SHA-256 (1.0 for eqam, 1.2 for eqam16)"
