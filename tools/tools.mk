@@ -30,3 +30,6 @@ SIMULATE = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f 
 # the router, as the layout flow's OpenROAD executable, and its own settings and checks
 ROUTER_EXE := $(shell command -v laypnr)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# the timer's messages that the constraint check expects
+CHECK_HOOKS := tools/check_hooks.tcl
