@@ -17,6 +17,14 @@ foreach netlist $::env(CHECK_NETLISTS) {
 link_design $level
 
 set problems {}
+set notes {}
+
+# timer messages that the mode expects, each with its reason in the tools' hook file
+set expected {}
+if {[info exists ::env(CHECK_HOOKS)] && $::env(CHECK_HOOKS) ne ""} {
+    source $::env(CHECK_HOOKS)
+    set expected [hook_expected_check_messages $mode]
+}
 
 # names that match nothing
 with_output_to_variable messages {
@@ -64,6 +72,10 @@ foreach line [split $messages "\n"] {
     if {[string match "*unconstrained endpoints*" $section] && [bounded $name]} {
         continue
     }
+    if {$section eq "" && [regexp {\[WARNING ([A-Z]+-[0-9]+)\]} $name -> id] && $id in $expected} {
+        lappend notes "check_setup: $name"
+        continue
+    }
     lappend problems "check_setup: $section $name"
 }
 if {[regexp -all {Warning:} $messages] > [regexp -all {Warning:[^\n]*(missing set_input_delay|unconstrained endpoints)} $messages]} {
@@ -107,6 +119,10 @@ foreach side {max min} {
         puts $stream "${group}_${side}_slack_ns [format %.3f [get_property $path slack]]"
     }
 }
+puts $stream "expected [llength $notes]"
+foreach note $notes {
+    puts $stream "  $note"
+}
 puts $stream "problems [llength $problems]"
 foreach problem $problems {
     puts $stream "  $problem"
@@ -114,6 +130,9 @@ foreach problem $problems {
 close $stream
 foreach problem $problems {
     puts "check_sdc: $problem"
+}
+foreach note $notes {
+    puts "check_sdc: expected: $note"
 }
 puts "check_sdc: $level $mode: [llength $problems] problems"
 exit [expr {[llength $problems] ? 1 : 0}]

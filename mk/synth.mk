@@ -67,7 +67,7 @@ $(TOP_SYNTH)/$(TOP).v: $(TOP_SYNTH)/inputs.sha256
 	@cat $(TOP_SYNTH)/summary.txt
 
 # constraints read against the netlists, both modes
-SDC_CHECK_INPUTS = constraints/check_sdc.tcl $(SDC_HELPER) $(SLOW_INPUTS)
+SDC_CHECK_INPUTS = constraints/check_sdc.tcl $(CHECK_HOOKS) $(SDC_HELPER) $(SLOW_INPUTS)
 PART_CHECK_NETLISTS := $(PART_SYNTH)/$(PART).v
 TOP_CHECK_NETLISTS := $(if $(PART_VIEW_LIB),,$(PART_SYNTH)/$(PART).v) $(TOP_SYNTH)/$(TOP).v
 
@@ -78,7 +78,7 @@ $(PART_SYNTH)/sdc.sha256: $(PART_CHECK_NETLISTS) FORCE
 	$(call content_stamp,$@,$(SDC_CHECK_INPUTS) constraints/$(PART).sdc $(PART_CHECK_NETLISTS),$(TIMER_VERSION))
 
 $(PART_SYNTH)/sdc_%.txt: $(PART_SYNTH)/sdc.sha256
-	SIGNOFF_MODE=$* CHECK_LEVEL=$(PART) CHECK_REPORT=$@ CHECK_NETLISTS="$(PART_CHECK_NETLISTS)" CHECK_LIBS="$(LIB_SLOW)" \
+	SIGNOFF_MODE=$* CHECK_HOOKS=$(CHECK_HOOKS) CHECK_LEVEL=$(PART) CHECK_REPORT=$@ CHECK_NETLISTS="$(PART_CHECK_NETLISTS)" CHECK_LIBS="$(LIB_SLOW)" \
 	    $(call TIME_SCRIPT,constraints/check_sdc.tcl) > $(PART_SYNTH)/sdc_$*.log 2>&1 || { grep check_sdc $(PART_SYNTH)/sdc_$*.log; exit 1; }
 	@grep "^check_sdc" $(PART_SYNTH)/sdc_$*.log
 
@@ -86,7 +86,7 @@ $(TOP_SYNTH)/sdc.sha256: $(TOP_CHECK_NETLISTS) FORCE
 	$(call content_stamp,$@,$(SDC_CHECK_INPUTS) constraints/$(TOP).sdc $(TOP_CHECK_NETLISTS) $(PART_VIEW_LIB),$(TIMER_VERSION))
 
 $(TOP_SYNTH)/sdc_%.txt: $(TOP_SYNTH)/sdc.sha256
-	SIGNOFF_MODE=$* CHECK_LEVEL=$(TOP) CHECK_REPORT=$@ CHECK_NETLISTS="$(TOP_CHECK_NETLISTS)" CHECK_LIBS="$(LIB_SLOW) $(PART_VIEW_LIB)" \
+	SIGNOFF_MODE=$* CHECK_HOOKS=$(CHECK_HOOKS) CHECK_LEVEL=$(TOP) CHECK_REPORT=$@ CHECK_NETLISTS="$(TOP_CHECK_NETLISTS)" CHECK_LIBS="$(LIB_SLOW) $(PART_VIEW_LIB)" \
 	    $(call TIME_SCRIPT,constraints/check_sdc.tcl) > $(TOP_SYNTH)/sdc_$*.log 2>&1 || { grep check_sdc $(TOP_SYNTH)/sdc_$*.log; exit 1; }
 	@grep "^check_sdc" $(TOP_SYNTH)/sdc_$*.log
 
