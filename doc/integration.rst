@@ -3,7 +3,7 @@ Alturas-EQAM integration
 
 The encoder bank goes into the chip as one hard block, ``eqam_top``. It holds the four copies of the partition ``eqam_part`` in one column between a west and an east strip of top-level logic, and it carries its own TopMetal2 supply straps, which are also its supply pins. This page gives what the chip needs to place, feed, clock, reset and test the block. The ports, registers and their rules are in :doc:`interface`, and the floorplan of both levels is in :doc:`floorplan`.
 
-Every figure comes from the runs of release 1.0, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of the release commit, and each table names the check or run that gave it (see `Runs cited`_). The last section gives the sixteen-channel derivative, ``eqam16_top``, which is release 1.1, with the figures of release 1.1's runs. A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout.
+Every figure comes from the runs of release 1.0, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of the release commit, and each table names the check or run that gave it (see `Runs cited`_). The last section gives the sixteen-channel derivative, ``eqam16_top``, at release 1.2, with the figures of release 1.2's runs. A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout.
 
 Views
 -----
@@ -204,6 +204,8 @@ The workload run keeps all 12 channels running with mixed depths, QAM orders and
      - 77.22 mW
      - 31.87 mW in the top's own cells (18.23 mW of it in the clock network), 45.35 mW for the four partitions
      - sign-off
+
+The top's clock network is large because release 1.0's constraints set no clock-path transition. Without that limit the tree builder gave ``core_clk`` 1,139 buffers for its 2,615 sinks, most with a fanout of two or three and 777 of them ``sg13g2_buf_16``, and ``hclk`` 230 for 594. The derivative's constraints hold clock paths to 0.25 ns, and with that one line added to release 1.0's constraints the same placement got 427 buffers, mostly ``sg13g2_buf_2`` with a fanout of eight (:doc:`../runs/2026-12-26-power-recovery`). Release 1.0 keeps its tree, because its layout must stay as released.
 
 Power was not measured on the throughput run, in which every channel runs 256-QAM at 6.047 Msymbol/s.
 
@@ -451,7 +453,7 @@ Runs cited
 Sixteen-channel derivative
 --------------------------
 
-The derivative goes into the chip as ``eqam16_top``, with four copies of ``eqam16_part``. It is integrated the same way as release 1.0: the same clocks, resets, modes, port budgets, supply layers and hand-off files, and the block's own TopMetal2 straps as its supply pins. Its views are in ``build/handoff/eqam16_top`` and ``build/handoff/eqam16_part``, listed in ``build/handoff/MANIFEST_eqam16.sha256``, with the SDC read-back in ``build/handoff/readback_eqam16.txt``. Every figure below is from ``make signoff``, ``make handoff`` and ``make release SET=eqam16`` on a clean checkout of release 1.1's commit, b8c9afb (see :doc:`the release record <../runs/2026-12-26-release-1.1>` and :doc:`the clock balance record <../runs/2026-12-26-top-clock-balance>`).
+The derivative goes into the chip as ``eqam16_top``, with four copies of ``eqam16_part``. It is integrated the same way as release 1.0: the same clocks, resets, modes, port budgets, supply layers and hand-off files, and the block's own TopMetal2 straps as its supply pins. Its views are in ``build/handoff/eqam16_top`` and ``build/handoff/eqam16_part``, listed in ``build/handoff/MANIFEST_eqam16.sha256``, with the SDC read-back in ``build/handoff/readback_eqam16.txt``. Every figure below is from ``make signoff``, ``make handoff`` and ``make release SET=eqam16`` on a clean checkout of release 1.2's commit (see :doc:`the release record <../runs/2026-12-26-release-1.2>` and :doc:`the power record <../runs/2026-12-26-power-recovery>`). Release 1.2 changes nothing at the block's pins or in its outline, supply or hand-off files against release 1.1. It adds clock gates on registers that hold (:doc:`spec`, Clock gating), which lower the power and move the clock insertion of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -481,19 +483,22 @@ The partitions stand unrotated at x = 347.52 um, ``u_part0`` at y = 3,015.72 um 
      - ``eqam16_part``
      - ``eqam16_top``
    * - static drop, worst rail
-     - 0.028%, fed at the 884 VDD and 816 VSS points where the top's straps meet ``u_part3``
-     - 0.063%, fed along its TopMetal2 straps
+     - 0.024%, fed at the 884 VDD and 816 VSS points where the top's straps meet ``u_part3``
+     - 0.038%, fed along its TopMetal2 straps
    * - power on the workload (typical corner)
-     - 13.9 mW
-     - 77.7 mW, each partition copy counted with its own run's power
+     - 11.74 mW (13.88 mW in release 1.1)
+     - 57.58 mW, each partition copy counted with its own run's power, 10.62 mW in the top's own cells (77.66 and 22.13 mW in release 1.1)
    * - ``core_clk`` insertion to the registers, slow corner
-     - 2.52 ns (sign-off of the partition)
-     - top's registers 3.29 to 3.59 ns, partitions' registers 3.16 to 3.47 ns (``make clock-report SET=eqam16``)
+     - late clock tree path of the view 2.60 ns, SRAM clocks 0.813 ns ahead of the registers' mean
+     - top's registers 2.51 to 3.58 ns (mean 2.93), partitions' registers means 3.17 to 3.24 ns, from the top's pin (``make clock-report SET=eqam16``)
    * - clock pins, worst transition at slow against 0.25 ns
-     - 0.200 ns
-     - 0.232 ns
+     - 0.210 ns
+     - 0.232 ns (``core_clk``), 0.226 ns (``hclk``)
+   * - clock gates
+     - 49 (read data, configuration and the units' channel state)
+     - 105 (counters, shadows, load payload, AHB channel registers)
    * - scan chains
-     - four of 942 to 943 flops
+     - four of 944 flops
      - the partitions' 16 on bits 0 to 15, four of the top's own on ``core_clk`` (794 to 795 flops) on bits 16 to 19 and one on ``hclk`` (746) on bit 20
 
-The top's registers are clocked within about 0.2 ns of the partitions' registers at every corner (at fast, 1.37 to 1.57 ns against 1.30 to 1.44 ns), and flat timing covers every path between the levels. Its worst hold from the top into a partition is +0.347 ns and back +0.330 ns, both at the fast corner. ``BIST_RESULT`` flags banks 0 to 3 of partition p in bits 5p to 5p+3 and its context SRAM in bit 5p+4. The bench's two stuck-bit runs read 0x8007BDEF with a bit stuck in every bank and 0x80084210 with a bit stuck in every context SRAM, so each of the 20 flags has been seen set.
+The top's registers are clocked on average about 0.25 ns ahead of the partitions' registers at slow, and spread over about 1 ns because the gated counters and shadows hang below their gates. Flat timing covers every path between the levels: its worst hold from the top into a partition is +0.117 ns and back +0.358 ns, both at the fast corner. With ``scan_en`` high every clock gate is open, so in a shift the gated registers shift like the others, and a chip test that raises ``scan_en`` outside a shift changes the counters and configuration registers (:doc:`interface`, ``scan_en``). ``BIST_RESULT`` flags banks 0 to 3 of partition p in bits 5p to 5p+3 and its context SRAM in bit 5p+4. The bench's two stuck-bit runs read 0x8007BDEF with a bit stuck in every bank and 0x80084210 with a bit stuck in every context SRAM, so each of the 20 flags has been seen set.

@@ -49,7 +49,7 @@ Both builds come from one RTL. The build chooses the package, and the two packag
 
 The partition outline follows from a starting utilization of 52%. At RTL freeze the standard cells of the partition take 285,821 um2 at floorplan (scan flops at their scan size), and the three banks and the context SRAM with their keep-outs take 917,707 um2. The core therefore needs 285,821 / 0.52 + 917,707 = 1,467,363 um2, which at a 2 to 1 aspect ratio, rounded out to the row and site grid, gives 1,713.12 x 858.06 um (1,469,960 um2). The top outline, 2,113.44 x 3,522.96 um, adds a 300 um west strip, a 100 um east strip and 30 um channels between the four partitions, rounded out to its row and site grid. Both outlines are fixed figures in the floorplan scripts, because chip integration builds around the partition's LEF and a later netlist change must not move either of them. The floorplan stops when the cells at floorplan no longer fit: in the partition when cells / 0.52 plus the SRAMs and keep-outs exceed the outline, at the top when the cells take more than 52% of the rows in the strips.
 
-The derivative's outlines are fixed by the same rules from its own netlist at RTL freeze. The partition's standard cells take 364,767 um2 at floorplan, and the four banks and the context SRAM with their keep-outs and the context SRAM's 30 um back gap take 1,199,721 um2. The core therefore needs 364,767 / 0.52 + 1,199,721 = 1,901,196 um2, which at 2 to 1 on the row and site grid gives 1,950.24 x 975.24 um (1,901,952 um2). Its width must also hold the south row, two banks, the upright context SRAM, the back gap and a slot of at least 100 um for the context SRAM's registers (1,890.30 um), which it does. The top is four partitions and three 30 um channels tall, 3,991.68 um on the row grid, and its width of 2,348.16 um follows from a shape of 1.7 to 1 (height to width). The top's cells and routing only decide how the 397.92 um beside the partitions is split between the west strip (347.52 um) and the east strip (50.40 um). :doc:`design_review` checks the south row against the planned outline, and :doc:`floorplan` derives every figure.
+The derivative's outlines are fixed by the same rules from its own netlist at RTL freeze. The partition's standard cells take 364,767 um2 at floorplan, and the four banks and the context SRAM with their keep-outs and the context SRAM's 30 um back gap take 1,199,721 um2. The core therefore needs 364,767 / 0.52 + 1,199,721 = 1,901,196 um2, which at 2 to 1 on the row and site grid gives 1,950.24 x 975.24 um (1,901,952 um2). Its width must also hold the south row, two banks, the upright context SRAM, the back gap and a slot of at least 100 um for the context SRAM's registers (1,890.30 um), which it does. The top is four partitions and three 30 um channels tall, 3,991.68 um on the row grid, and its width of 2,348.16 um follows from a shape of 1.7 to 1 (height to width). The top's cells and routing only decide how the 397.92 um beside the partitions is split between the west strip (347.52 um) and the east strip (50.40 um). :doc:`design_review` checks the south row against the planned outline, and :doc:`floorplan` derives every figure. The RTL freeze was lifted once, for the clock gates of release 1.2, and the derivative's RTL is frozen again at commit f898d9b. Its partition takes 364,747 um2 at floorplan and needs 1,901,158 um2 of the same outline, so both outlines stand.
 
 Clocks, resets and modes
 ------------------------

@@ -131,7 +131,7 @@ In release 1.1 the top's own cells took 22.13 mW, 5.70 mW of it in the clock net
 Release 1.0's top
 ~~~~~~~~~~~~~~~~~
 
-The integration notes give release 1.0's top 31.87 mW in its own cells, 18.23 mW of it in the clock network, and the derivative's top 22.13 mW with 5.70 mW. Both figures are what sign-off measured, and neither document was wrong. Release 1.0's top has 1,369 clock tree cells (1,139 on ``core_clk`` for 2,615 sinks, 230 on ``hclk`` for 594), most with a fanout of two or three, and 777 of them are ``sg13g2_buf_16``, which alone draw 11.9 mW. The derivative's constraints hold every clock path to 0.25 ns, and release 1.0's set no clock-path transition. With that one constraint line added to release 1.0's constraints, in a scratch checkout of commit ed2da1e, the same top placement got 427 ``core_clk`` tree buffers, 446 of 531 in all ``sg13g2_buf_2``, with a fanout of eight:
+The integration notes give release 1.0's top 31.87 mW in its own cells, 18.23 mW of it in the clock network, and the derivative's top 22.13 mW with 5.70 mW. Both figures are what sign-off measured, and neither document was wrong. Release 1.0's top has 1,369 clock tree cells (1,139 on ``core_clk`` for 2,615 sinks, 230 on ``hclk`` for 594), most with a fanout of two or three and 777 of them ``sg13g2_buf_16`` after clock tree synthesis. The 844 ``sg13g2_buf_16`` of the routed top draw 11.9 mW. The derivative's constraints hold every clock path to 0.25 ns, and release 1.0's set no clock-path transition. With that one constraint line added to release 1.0's constraints, in a scratch checkout of commit dcd4d18, the same top placement got 427 ``core_clk`` tree buffers, 446 of 531 in all ``sg13g2_buf_2``, with a fanout of eight:
 
 .. code-block:: text
 
@@ -477,18 +477,54 @@ Flat setup is the same at every offset of the second round, because its worst pa
      - 0.116, 0.090
      - 32.602, 32.407
      - 0.116, 0.090
-   * - partition pins to ports (both directions)
+   * - ports to partition pins, partition pins to ports
      - 3.297 and 3.322, 3.450 and 3.700
      - 0.502 and 0.341, 0.194 and 0.381
      - 3.086 and 26.180, 2.939 and 26.558
      - 0.502 and 0.341, 0.194 and 0.381
+
+.. list-table:: Flat slack by direction at the typical corner, release 1.1 and 1.2 (ns)
+   :header-rows: 1
+
+   * - Paths
+     - func setup
+     - func and shift hold
+     - shift setup
+   * - top to partitions
+     - 6.467, 6.403
+     - 0.488, 0.269
+     - 37.115, 36.880
+   * - partitions to top
+     - 7.273, 6.677
+     - 0.639, 0.543
+     - 37.750, 37.154
+   * - top ports to top registers
+     - 3.523, 3.483
+     - 0.197, 0.160
+     - 6.407, 6.963
+   * - top registers to top ports
+     - 3.741, 3.810
+     - 0.242, 0.215
+     - 28.042, 27.968
+   * - inside the top
+     - 5.067, 5.171
+     - 0.187, 0.155
+     - 8.486, 8.426
+   * - inside the partitions
+     - 5.038, 4.876
+     - 0.196, 0.166
+     - 35.515, 35.353
+   * - ports to partition pins, partition pins to ports
+     - 4.629 and 4.771, 4.904 and 4.948
+     - 0.739 and 0.651, 0.372 and 0.594
+     - 5.578 and 27.629, 5.425 and 27.806
 
 At the typical corner every class keeps at least 3.483 ns of setup and 0.155 ns of hold in the functional mode. The worst flat figures, +1.930 ns setup and +0.090 ns hold, are both inside the partition and lie below the partition's own sign-off (+0.957 and +0.080 ns are its figures on its own views, whose port budgets are tighter), so the hierarchy adds no worse path.
 
 Release 1.0 untouched
 ---------------------
 
-Every change for the derivative is its own copy under ``rtl/eqam16/`` or its own layout script. The RTL gathering of a set now takes a set's own copy in place of the shared file of the same name, and the derivative's stamps alone name the new flow files, so release 1.0's stages and their stamps are as before. CI now compares release 1.0's synthesized netlists of both levels with ``runs/release-1.0-netlists.sha256`` (``make check-release-netlists``). In a scratch checkout of commit ed2da1e built from an empty folder, the step passed as committed and failed when a register of the shared ``top_status`` was renamed:
+Every change for the derivative is its own copy under ``rtl/eqam16/`` or its own layout script. The RTL gathering of a set now takes a set's own copy in place of the shared file of the same name, and the derivative's stamps alone name the new flow files, so release 1.0's stages and their stamps are as before. CI now compares release 1.0's synthesized netlists of both levels with ``runs/release-1.0-netlists.sha256`` (``make check-release-netlists``). In a scratch checkout of commit dcd4d18 built from an empty folder, the step passed as committed and failed when a register of the shared ``top_status`` was renamed:
 
 .. code-block:: text
 
