@@ -170,3 +170,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - 0 / 0
      - 0 / 0
      - 398,843 / 386,870
+   * - :doc:`2026-12-26-release-1.2`
+     - eqam16 part / top
+     - release 1.2: ``make signoff`` of all four levels, ``make handoff`` and ``make release SET=eqam16`` from a clean checkout of 1214253, SIGNOFF PASS at every level and at the release bars (a first candidate, 5bdb0bb, stopped on the constraint check)
+     - +0.957 / +2.296
+     - 0 / 0
+     - +0.080 / +0.094
+     - 0 / 0
+     - 0 / 0
+     - 398,843 / 386,870
