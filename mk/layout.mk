@@ -28,6 +28,8 @@ PART_VIEW_LIB ?= $(PART_LAYOUT)/$(PART)_slow_1p08V_125C.lib
 CUT_RESISTANCE := $(if $(filter eqam,$(SET)),,flow/common/cut_resistance.tcl)
 # and its global route and ECO stages repair the clock slew on routed wires
 CLOCK_SLEW_ROUTED := $(if $(filter eqam,$(SET)),,flow/common/clock.tcl flow/common/clock_slew_routed.tcl)
+# and its floorplans place spare cells
+SPARE_CELLS := $(if $(filter eqam,$(SET)),,flow/common/spares.tcl)
 LAYOUT_COMMON := flow/common/read_design.tcl flow/common/floorplan.tcl flow/common/scan.tcl flow/common/reports.tcl $(LAYOUT_HOOKS) $(CUT_RESISTANCE)
 LAYOUT_TIMED := flow/common/read_design.tcl flow/common/reports.tcl flow/common/repair.tcl $(LAYOUT_HOOKS) $(CUT_RESISTANCE)
 PART_VIEWS := $(PART_LAYOUT)/$(PART).lef $(foreach corner,$(LAYOUT_CORNERS),$(PART_LAYOUT)/$(PART)_$(corner).lib)
@@ -83,13 +85,13 @@ endef
   check-floorplan-part check-floorplan-top ci-place-part
 
 # partition
-PART_FLOORPLAN_INPUTS := $(PART_NETLIST) $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) \
+PART_FLOORPLAN_INPUTS := $(PART_NETLIST) $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(SPARE_CELLS) \
   $(call stage_script,$(PART),floorplan,eqam_part) $(call stage_script,$(PART),pdn,eqam_part)
-PART_PLACE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(call stage_script,$(PART),place,eqam_part)
+PART_PLACE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(SPARE_CELLS) $(call stage_script,$(PART),place,eqam_part)
 # the derivative's trees are repaired for clock slew, which release 1.0 does not constrain
 CLOCK_REPAIR := $(if $(filter eqam,$(SET)),,flow/common/clock_repair.tcl)
-PART_CTS_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) flow/common/clock.tcl $(CLOCK_REPAIR) $(call stage_script,$(PART),cts,eqam_part)
-PART_GROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(CLOCK_SLEW_ROUTED) $(call stage_script,$(PART),groute,eqam_part)
+PART_CTS_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(SPARE_CELLS) flow/common/clock.tcl $(CLOCK_REPAIR) $(call stage_script,$(PART),cts,eqam_part)
+PART_GROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(SPARE_CELLS) $(CLOCK_SLEW_ROUTED) $(call stage_script,$(PART),groute,eqam_part)
 PART_ROUTE_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(call stage_script,$(PART),route,eqam_part)
 PART_ECO_INPUTS := $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(CLOCK_SLEW_ROUTED) flow/common/eco.tcl $(call stage_script,$(PART),eco,eqam_part)
 PART_VIEW_INPUTS := $(PART_SDC) $(LAYOUT_TECH) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/abstract.tcl
@@ -128,14 +130,14 @@ views-part: $(PART_VIEWS)
 eco-part: $(PART_LAYOUT)/6_final.def
 
 # top, on the views of the routed partition
-TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) \
+TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(SPARE_CELLS) $(PART_VIEWS) \
   $(call stage_script,$(TOP),floorplan,eqam_top) $(call stage_script,$(TOP),pdn,eqam_top)
-TOP_PLACE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(PART_VIEWS) $(call stage_script,$(TOP),place,eqam_top)
+TOP_PLACE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(SPARE_CELLS) $(PART_VIEWS) $(call stage_script,$(TOP),place,eqam_top)
 # the derivative's top tree builder reads a copy of the partition's slow view, which its script writes
 TREE_BUILDER_VIEW := $(if $(filter eqam,$(SET)),,flow/common/cts_view.tcl)
-TOP_CTS_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) flow/common/clock.tcl $(CLOCK_REPAIR) $(TREE_BUILDER_VIEW) \
+TOP_CTS_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(SPARE_CELLS) $(PART_VIEWS) flow/common/clock.tcl $(CLOCK_REPAIR) $(TREE_BUILDER_VIEW) \
   $(call stage_script,$(TOP),cts,eqam_top)
-TOP_GROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(CLOCK_SLEW_ROUTED) $(PART_VIEWS) $(call stage_script,$(TOP),groute,eqam_top)
+TOP_GROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(SPARE_CELLS) $(CLOCK_SLEW_ROUTED) $(PART_VIEWS) $(call stage_script,$(TOP),groute,eqam_top)
 TOP_ROUTE_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(PART_VIEWS) $(call stage_script,$(TOP),route,eqam_top)
 TOP_ECO_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(LAYOUT_TIMED) $(CLOCK_SLEW_ROUTED) $(PART_VIEWS) flow/common/eco.tcl flow/common/pin_diodes.tcl $(call stage_script,$(TOP),eco,eqam_top)
 TOP_VIEW_INPUTS := $(TOP_SDC) $(LAYOUT_TECH) $(PART_VIEWS) flow/common/eco.tcl flow/common/cut_resistance.tcl flow/common/abstract.tcl
@@ -179,6 +181,23 @@ check-floorplan-part: $(PART_LAYOUT)/2_place.def
 
 check-floorplan-top: $(TOP_LAYOUT)/2_place.def
 	$(PYTHON) scripts/check_floorplan.py $(TOP) $(TOP_LAYOUT) --lefs $(TECH_DIR)/lef.list --lef $(PART_LAYOUT)/$(PART).lef
+
+# The spare cell checks must fail on a placed partition with faulty spares: one unfixed, one moved,
+# one output joined to a net, one reset undriven and one flop spliced into a chain.
+.PHONY: check-floorplan-spares-selftest
+SPARES_SELFTEST := $(PART_LAYOUT)/spares_selftest
+check-floorplan-spares-selftest: $(PART_LAYOUT)/2_place.def
+	@mkdir -p $(SPARES_SELFTEST)
+	$(PYTHON) tests/floorplan/bad_spares.py $(PART_LAYOUT)/2_place.def $(SPARES_SELFTEST)/bad.def
+	@$(PYTHON) scripts/check_floorplan.py $(PART) $(PART_LAYOUT) --lefs $(TECH_DIR)/lef.list --def $(SPARES_SELFTEST)/bad.def \
+	  > $(SPARES_SELFTEST)/check.log; status=$$?; grep '^FAIL' $(SPARES_SELFTEST)/check.log; \
+	  [ $$status -eq 1 ] || { echo "check-floorplan-spares-selftest: the check exited $$status, not 1"; exit 1; }; \
+	  for fault in 'every spare cell is fixed' 'every spare group at its floorplan point' 'no spare cell drives a net' \
+	    'every spare flop has its clock tied low' 'no spare flop is on a chain'; do \
+	    grep -q "^FAIL  $$fault" $(SPARES_SELFTEST)/check.log \
+	      || { echo "check-floorplan-spares-selftest: no failure on '$$fault'"; exit 1; }; \
+	  done
+	@echo "check-floorplan-spares-selftest: every faulty spare failed as expected"
 
 # CI: the partition from its netlist through global placement, its DEF for the early sign-off
 # run and its netlist for the equivalence check

@@ -115,6 +115,20 @@ scan_swap_flops
 
 source $script_dir/pdn.tcl
 
+# Spare cells, fixed before placement: a grid of four columns by three rows in the channel, over the
+# ingress, encoder and output stage, and a column of four up the encoder's gap and slot
+source $script_dir/../common/spares.tcl
+set spare_points {}
+foreach y {440 520 600} {
+  foreach x {525 875 1225 1575} {
+    lappend spare_points [list $x $y]
+  }
+}
+foreach y {120 260 720 860} {
+  lappend spare_points [list 1060 $y]
+}
+place_spare_cells $spare_points
+
 check_macros
 check_supplies -floorplanning
 write_settings $layout_dir/1_floorplan.settings [dict create \
@@ -123,5 +137,6 @@ write_settings $layout_dir/1_floorplan.settings [dict create \
   context_back_gap_um $back_gap \
   context_slot_um $slot \
   context_orientation R90 \
-  pin_layers [join $pin_layers ,]]
+  pin_layers [join $pin_layers ,] \
+  spare_points [join [lmap point $spare_points {join $point ,}] { }]]
 write_stage 1_floorplan

@@ -10,6 +10,7 @@ source $script_dir/../common/cut_resistance.tcl
 restore_cut_resistances $tech_lef
 
 source $script_dir/../common/reports.tcl
+source $script_dir/../common/spares.tcl
 source $script_dir/../common/repair.tcl
 source $script_dir/../common/clock.tcl
 source $script_dir/../common/clock_slew_routed.tcl
@@ -63,7 +64,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 
 report_timed_stage 4_groute
-check_constraints
+check_constraints_with_spares
 check_supplies
 write_settings $layout_dir/4_groute.settings [dict create \
   signal_layers $signal_layers \

@@ -21,6 +21,7 @@ source $script_dir/../common/cut_resistance.tcl
 restore_cut_resistances $tech_lef
 
 source $script_dir/../common/reports.tcl
+source $script_dir/../common/spares.tcl
 source $script_dir/../common/clock.tcl
 source $script_dir/../common/clock_repair.tcl
 source $script_dir/../common/repair.tcl
@@ -57,7 +58,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_timed_stage 3_cts
-check_constraints
+check_constraints_with_spares
 write_settings $layout_dir/3_cts.settings [dict create \
   signal_layers $signal_layers \
   cts_cluster_size $cluster_size \

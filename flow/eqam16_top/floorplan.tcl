@@ -125,6 +125,18 @@ scan_swap_flops
 
 source $script_dir/pdn.tcl
 
+# Spare cells, fixed before placement: two columns in the west strip and one in the east strip, a
+# group in each beside the middle of every partition
+source $script_dir/../common/spares.tcl
+set spare_points {}
+foreach partition $partitions {
+  set y [expr {[microns [lindex [$partition getLocation] 1]] + $part_height / 2}]
+  foreach x [list 60 220 [expr {$west_strip + $part_width + $halo + 2}]] {
+    lappend spare_points [list $x $y]
+  }
+}
+place_spare_cells $spare_points
+
 check_macros
 check_supplies -floorplanning
 write_settings $layout_dir/1_floorplan.settings [dict create \
@@ -133,5 +145,6 @@ write_settings $layout_dir/1_floorplan.settings [dict create \
   east_strip_um $east_strip \
   channel_um $channel \
   halo_um $halo \
-  pin_layers [join $pin_layers ,]]
+  pin_layers [join $pin_layers ,] \
+  spare_points [join [lmap point $spare_points {join $point ,}] { }]]
 write_stage 1_floorplan

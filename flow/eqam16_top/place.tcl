@@ -10,6 +10,7 @@ restore_cut_resistances $tech_lef
 
 source $script_dir/../common/scan.tcl
 source $script_dir/../common/reports.tcl
+source $script_dir/../common/spares.tcl
 
 set signal_layers Metal2-TopMetal1
 set_routing_layers -signal $signal_layers
@@ -40,7 +41,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_stage 2_place
-check_constraints
+check_constraints_with_spares
 check_port_buffers
 check_macros
 check_supplies
