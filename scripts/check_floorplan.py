@@ -28,6 +28,15 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 BANK = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 CONTEXT = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 PART_WEST = re.compile(r"^(in_valid|in_chan|in_data|in_ready|cfg_\w+|bist_\w+|perf_\w+|core_clk|rst_n|scan_\w+|test_mode)(\[\d+\])?$")
+# spare cell groups of each level, and each group's cells by role
+SPARE_GROUPS = {"eqam_part": 0, "eqam_top": 0, "eqam16_part": 16, "eqam16_top": 12}
+SPARE_ROLES = {"flop": "sg13g2_sdfrbpq_1", "buf": "sg13g2_buf_8", "inv0": "sg13g2_inv_2", "inv1": "sg13g2_inv_2",
+               "nand0": "sg13g2_nand2_2", "nand1": "sg13g2_nand2_2", "nor": "sg13g2_nor2_2", "andor": "sg13g2_a21o_2",
+               "xor": "sg13g2_xor2_1", "mux": "sg13g2_mux2_2"}
+SPARE_TIES = {"tiehi": "sg13g2_tiehi", "tielo0": "sg13g2_tielo", "tielo1": "sg13g2_tielo", "tielo2": "sg13g2_tielo"}
+SPARE_NAME = re.compile(r"^spare_(\d\d)_(\w+)$")
+# a group spans two rows of about 34 um
+SPARE_GROUP_SIZE = (40.0, 2 * 3.78)
 # first stages of synchronizer and reset_sync, and the stage each must feed
 FIRST_STAGE = [(re.compile(r"\.first(\[\d+\])?\$"), ".first", ".second"),
                (re.compile(r"\.stages\[0\]\$"), ".stages[0]", ".stages[1]")]
@@ -76,11 +85,14 @@ class Def:
             x, y, count_x, count_y, step_x, step_y = (float(v) for v in match.groups())
             self.rows.append((x / self.unit, y / self.unit, count_x, count_y, step_x / self.unit, step_y / self.unit))
         self.components = {}
+        self.fixed = set()
         for statement in self.section(text, "COMPONENTS"):
             words = statement.split()
             place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", statement)
             location = (float(place[2]) / self.unit, float(place[3]) / self.unit, place[4]) if place else None
             self.components[words[1].replace("\\", "")] = (words[2], location)
+            if place and place[1] == "FIXED":
+                self.fixed.add(words[1].replace("\\", ""))
         self.pins = {}
         for statement in self.section(text, "PINS"):
             name = statement.split()[1]
@@ -258,15 +270,17 @@ def trace_chains(lef, design):
                 break
         if flops:
             chains[index] = {"flops": flops, "end": end, "clocks": {clock_of(f) for f in flops}}
-    scan_flops = {i for i, (m, _) in design.components.items() if m.startswith("sg13g2_sdf")}
+    scan_flops = {i for i, (m, _) in design.components.items() if m.startswith("sg13g2_sdf") and not SPARE_NAME.match(i)}
     return chains, scan_flops
 
 
 def check_scan(check, lef, design, level):
     chains, scan_flops = trace_chains(lef, design)
     on_chains = [f for chain in chains.values() for f in chain["flops"]]
-    check(len(on_chains) == len(set(on_chains)) == len(scan_flops),
-          f"every one of {len(scan_flops)} scan flops is on exactly one chain ({len(on_chains)} on chains)")
+    check(len(on_chains) == len(set(on_chains)) == len(scan_flops) and set(on_chains) == scan_flops,
+          f"every one of {len(scan_flops)} scan flops but the spares is on exactly one chain ({len(on_chains)} on chains)")
+    spares_on = sorted(f for f in on_chains if SPARE_NAME.match(f))
+    check(not spares_on, f"no spare flop is on a chain ({', '.join(spares_on[:3]) or 'none'})")
     for clock, indices in CHAINS[level].items():
         for index in indices:
             chain = chains.get(index)
@@ -291,6 +305,82 @@ def check_scan(check, lef, design, level):
           f"scan_en reaches the flops through a buffer tree ({len(loads)} nets, at most {max(loads)} loads, limit {SCAN_ENABLE_FANOUT})")
     extra = sorted(set(chains) - {i for indices in CHAINS[level].values() for i in indices})
     check(not extra, f"no chains beyond the planned ones ({extra})")
+
+
+def check_spares(check, lef, design, plan, level, keep_out):
+    """Spare cells: count, names, masters and places, inputs on their group's ties, outputs on nothing."""
+    groups = defaultdict(dict)
+    for name, (master, location) in design.components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            groups[int(match[1])][match[2]] = (master, location)
+    wanted = SPARE_GROUPS[level]
+    roles = SPARE_ROLES | SPARE_TIES
+    complete = [g for g, cells in groups.items() if {r: m for r, (m, _) in cells.items()} == roles]
+    check(sorted(groups) == list(range(wanted)) and len(complete) == wanted,
+          f"{wanted} spare groups of {len(SPARE_ROLES)} cells and {len(SPARE_TIES)} ties, named spare_NN_role "
+          f"({len(groups)} groups, {len(complete)} complete, {sum(len(c) for c in groups.values())} cells)")
+    if not wanted:
+        return
+    print(f"note  {wanted * len(SPARE_ROLES)} spare cells and {wanted * len(SPARE_TIES)} ties")
+
+    # places: fixed, at the floorplan's points, off every macro and partition with its keep-out
+    points = [tuple(float(v) for v in p.split(",")) for p in plan.get("spare_points", "").split()]
+    check(len(points) == wanted, f"the floorplan lists {wanted} spare points ({len(points)})")
+    unfixed, misplaced, blocked = [], [], []
+    for group, cells in sorted(groups.items()):
+        if group < len(points):
+            x, y = points[group]
+            # the group starts on the first site and row at or above its point
+            area = (x, y, x + 0.48 + SPARE_GROUP_SIZE[0], y + 3.78 + SPARE_GROUP_SIZE[1])
+            outside = [r for r, (m, loc) in cells.items() if loc is None or overlap(box_of(lef, m, loc), area)
+                       < lef.size[m][0] * lef.size[m][1] - 1e-6]
+            if outside:
+                misplaced.append(f"spare_{group:02d}_{outside[0]}")
+        for role, (master, location) in cells.items():
+            if location is None or f"spare_{group:02d}_{role}" not in design.fixed:
+                unfixed.append(f"spare_{group:02d}_{role}")
+                continue
+            box = box_of(lef, master, location)
+            if any(overlap(box, zone) > 0 for zone in keep_out):
+                blocked.append(f"spare_{group:02d}_{role}")
+    check(not unfixed, f"every spare cell is fixed ({len(unfixed)} not, such as {unfixed[:1]})")
+    check(not misplaced, f"every spare group at its floorplan point ({', '.join(misplaced[:3]) or 'all'})")
+    check(not blocked, f"no spare cell on a macro, a partition or their keep-outs ({', '.join(blocked[:3]) or 'none'})")
+
+    # connections
+    output_pins = {(m, p) for m in set(roles.values()) for p, v in lef.pins[m].items() if v["direction"] == "OUTPUT"}
+    input_pins = {(m, p) for m in set(roles.values()) for p, v in lef.pins[m].items()
+                  if v["direction"] == "INPUT" and p not in ("VDD", "VSS")}
+    net_of = {}
+    for net, pins in design.nets.items():
+        for pin in pins:
+            net_of[pin] = net
+    untied, driving, flop_faults = [], [], []
+    for group, cells in sorted(groups.items()):
+        prefix = f"spare_{group:02d}_"
+        ties = {net_of.get((prefix + role, "L_HI" if role == "tiehi" else "L_LO")): role for role in SPARE_TIES}
+        for role, (master, _) in cells.items():
+            name = prefix + role
+            for cell_master, pin in input_pins:
+                if cell_master == master:
+                    net = net_of.get((name, pin))
+                    if net not in ties or net is None:
+                        untied.append(f"{name}/{pin}")
+            if role in SPARE_TIES:
+                continue
+            for cell_master, pin in output_pins:
+                if cell_master == master and (name, pin) in net_of and len(design.nets[net_of[(name, pin)]]) > 1:
+                    driving.append(f"{name}/{pin}")
+        for net, role in ties.items():
+            if net is not None and any(not instance.startswith(prefix) for instance, _ in design.nets[net]):
+                untied.append(f"{net} leaves the group")
+        flop = prefix + "flop"
+        if ties.get(net_of.get((flop, "CLK"))) not in ("tielo0", "tielo1", "tielo2") or ties.get(net_of.get((flop, "RESET_B"))) != "tiehi":
+            flop_faults.append(flop)
+    check(not untied, f"every spare input on a tie of its own group ({', '.join(untied[:3]) or 'all'})")
+    check(not driving, f"no spare cell drives a net ({', '.join(driving[:3]) or 'none'})")
+    check(not flop_faults, f"every spare flop has its clock tied low and its reset tied high ({', '.join(flop_faults[:3]) or 'all'})")
 
 
 def check_pins(check, design, level, part_pins=()):
@@ -470,6 +560,10 @@ def main():
           f"signal routing layers {layers}, up to {TOP_LAYER[args.level]}")
     check_pins(check, placed, args.level, lef.pins.get(part_master, {}))
     check_scan(check, lef, placed, args.level)
+    keep_out = [box_of(lef, m, loc) for m, loc in placed.components.values() if lef.kind.get(m) == "BLOCK" and loc]
+    halo = float(plan.get("halo_um", 0))
+    keep_out = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in keep_out]
+    check_spares(check, lef, placed, plan, args.level, keep_out)
     print(f"{args.level}: {'FAIL, ' + str(check.faults) + ' faults' if check.faults else 'pass'}")
     sys.exit(1 if check.faults else 0)
 
