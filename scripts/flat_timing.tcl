@@ -84,9 +84,14 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     fail "report_parasitic_annotation could not be parsed"
     finish
 }
-set unannotated_pins [lrange [split [string trim [regsub -all {Found[^\n]*\n?} $annotation {}]] "\n"] 0 end]
-if {$unannotated || $partial} {
-    fail "$unannotated drivers without parasitics and $partial only in part"
+set unannotated_pins [lmap pin [split [string trim [regsub -all {Found[^\n]*\n?} $annotation {}]] "\n"] { string trim $pin }]
+
+# Spare cells' outputs drive no net, so they carry no parasitics.
+set spare_outputs [lsearch -all -inline -regexp $unannotated_pins {(^|/)spare_\d+_[a-z0-9]+/[A-Z_]+$}]
+set unannotated_pins [lsearch -all -inline -not -regexp $unannotated_pins {(^|/)spare_\d+_[a-z0-9]+/[A-Z_]+$}]
+puts "flat_timing: [llength $spare_outputs] spare cell outputs left unconnected"
+if {$unannotated - [llength $spare_outputs] || $partial} {
+    fail "[expr {$unannotated - [llength $spare_outputs]}] drivers without parasitics and $partial only in part, such as [string trim [lindex $unannotated_pins 0]]"
 }
 
 # constraints
