@@ -15,6 +15,9 @@ set spare_ties {
   tiehi {flop RESET_B}
 }
 
+# Nets may not share a cell's name, since netlist readers keep one name space for both.
+set spare_tie_nets {tiehi high tielo0 low0 tielo1 low1 tielo2 low2}
+
 # Places one group with its lower left corner on the site at or above (x, y), both rows fixed.
 proc place_spare_group {index x y} {
   set block [ord::get_db_block]
@@ -46,7 +49,7 @@ proc place_spare_group {index x y} {
 
   foreach {tie loads} $::spare_ties {
     set tie_inst [dict get $cells $tie]
-    set net [odb::dbNet_create $block ${prefix}_$tie]
+    set net [odb::dbNet_create $block ${prefix}_[dict get $::spare_tie_nets $tie]]
     set output [expr {$tie eq "tiehi" ? "L_HI" : "L_LO"}]
     [$tie_inst findITerm $output] connect $net
     foreach {role pin} $loads {

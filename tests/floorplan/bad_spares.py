@@ -9,11 +9,11 @@ source, target = Path(sys.argv[1]), Path(sys.argv[2])
 text = source.read_text()
 faults = [
     # a spare output joined to the next group's tie net
-    (r"(- spare_02_tielo0 \( spare_02_tielo0 L_LO \))", r"\1 ( spare_01_inv0 Y )"),
+    (r"(- spare_02_low0 \( spare_02_tielo0 L_LO \))", r"\1 ( spare_01_inv0 Y )"),
     # a group moved off its point
     (r"(- spare_03_flop \S+ \+ FIXED \( )(\d+)", lambda m: f"{m[1]}{int(m[2]) + 96000}"),
     # a reset left undriven
-    (r"- spare_04_tiehi \( spare_04_tiehi L_HI \) \( spare_04_flop RESET_B \)", "- spare_04_tiehi ( spare_04_tiehi L_HI )"),
+    (r"- spare_04_high \( spare_04_tiehi L_HI \) \( spare_04_flop RESET_B \)", "- spare_04_high ( spare_04_tiehi L_HI )"),
     # a spare cell left unfixed
     (r"(- spare_05_buf \S+ \+ )FIXED", r"\1PLACED"),
 ]
@@ -25,7 +25,7 @@ for pattern, replacement in faults:
 flop = re.search(r"\( ((?!spare_)[^ ]+) SCD \)", text)
 if not flop:
     sys.exit(f"bad_spares: no scan input in {source}")
-text = re.sub(r"(- spare_06_tielo2 [^;]*?) \( spare_06_flop SCD \)", r"\1", text, count=1)
+text = re.sub(r"(- spare_06_low2 [^;]*?) \( spare_06_flop SCD \)", r"\1", text, count=1)
 text = text.replace(flop[0], "( spare_06_flop SCD )", 1)
 text = text.replace("END NETS", f"    - spare_selftest_chain ( spare_06_flop Q ) {flop[0]} + USE SIGNAL ;\nEND NETS", 1)
 target.write_text(text)
