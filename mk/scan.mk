@@ -29,3 +29,19 @@ scan-shift-part: $(SCAN_PART_NETLIST)
 # The partitions' chains are checked again here, through the top's wiring of bits 4p+i.
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST)
 	$(call scan_shift,$(TOP),$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(PART)=$(SCAN_PART_REPORT) $(TOP)=$(SCAN_TOP_REPORT),core_clk hclk,scan_en=1 test_mode=1 rst_n=1 hresetn=1)
+
+# The scan check must fail on a partition netlist with a spare flop spliced into a chain.
+.PHONY: scan-shift-spares-selftest
+SCAN_SPARES_SELFTEST := $(SCAN_DIR)/spares_selftest
+scan-shift-spares-selftest: $(SCAN_PART_NETLIST)
+	@mkdir -p $(SCAN_SPARES_SELFTEST)
+	$(PYTHON) tests/scan/spare_in_chain.py $(SCAN_PART_NETLIST) $(SCAN_SPARES_SELFTEST)/netlist.v
+	@if $(MAKE) --no-print-directory scan-shift-part SCAN_PART_NETLIST=$(SCAN_SPARES_SELFTEST)/netlist.v \
+	    SCAN_DIR=$(SCAN_SPARES_SELFTEST) > $(SCAN_SPARES_SELFTEST)/run.log 2>&1; then \
+	  echo "scan-shift-spares-selftest: a chain through a spare flop passed"; exit 1; fi
+	@grep -m 1 'runs into the spare flop' $(SCAN_SPARES_SELFTEST)/run.log \
+	  || { echo "scan-shift-spares-selftest: no failure on the spare flop, see $(SCAN_SPARES_SELFTEST)/run.log"; exit 1; }
+	@echo "scan-shift-spares-selftest: the chain through a spare flop failed as expected"
+
+# the derivative's spare cells, whose checks need a level that has them
+SIGNOFF_SCRIPTS += $(if $(filter eqam,$(SET)),,check-floorplan-spares-selftest scan-shift-spares-selftest)

@@ -10,6 +10,7 @@ from pathlib import Path
 
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
+SPARE_FLOP = re.compile(r"^spare_\d+_flop$")
 # Flop outputs change 0.1 ns after the edge. Flops behind a clock gate or a clock buffer see the edge
 # a few delta cycles late in a zero-delay netlist, and would otherwise take their neighbour's new value.
 Q_DELAY_NS = 0.1
@@ -731,10 +732,15 @@ def trace_module(module, cells, traced):
     clock_memo = {}
 
     scan_flops = {}
+    spares = []
     loose = []
     for cell_type, instance, connections in module.instances:
         cell = cells.get(cell_type)
         if cell is None or not cell.ff:
+            continue
+        # a spare flop has its clock tied and is kept off the chains
+        if SPARE_FLOP.match(instance):
+            spares.append(instance)
             continue
         if cell.scan_data is None:
             loose.append(instance)
@@ -770,6 +776,10 @@ def trace_module(module, cells, traced):
             if kind == "port":
                 if target != (SCAN_OUT, index):
                     chain["problem"] = f"ends on {bit_text(target)} after {chain['length']} flops"
+                break
+
+            if kind == "flop" and target in spares:
+                chain["problem"] = f"runs into the spare flop {target} after {chain['length']} flops"
                 break
 
             if kind == "flop":
@@ -824,6 +834,8 @@ def trace_module(module, cells, traced):
                 chain["problem"] = "mixes clocks " + ", ".join(
                     f"{port}{' falling' if edge else ''}" for port, edge in sorted(chain["clocks"]))
 
+    if spares:
+        print(f"scan_shift: {module.name}: {len(spares)} spare flops kept off the chains, such as {spares[0]}")
     missed = [name for name in scan_flops if name not in visited]
     if missed:
         problems.append(f"{module.name}: {len(missed)} scan flops are on no chain, such as {missed[0]}")
