@@ -195,3 +195,69 @@ The derivative's constraints hold every clock pin to 0.25 ns of transition at ev
 The partition's SRAM clocks are joined to the tree at the latest tree level that arrives at least 0.8 ns ahead of the registers' mean arrival. The tree's levels lie about 0.6 ns apart, more than the 0.3 ns window that release 1.0's join searches, so the derivative takes the level itself, which gives the banks a lead of about 1.4 ns.
 
 The derivative's partition view gives a late insertion of 2.54 ns at slow, and with it the tree builder clocked the top's registers about 1 ns ahead of the partitions' (1.97 to 2.26 ns against 3.04 to 3.29 ns). That cost 1,472 hold buffers, most of them on the 796 paths into the partitions. The derivative's top therefore hands the tree builder a copy of the slow view with 0.9 ns more insertion delay, a figure taken from four trial layouts, and timing still reads the view itself. The top's registers are now clocked at 3.29 to 3.59 ns and the partitions' at 3.16 to 3.47 ns at slow (1.37 to 1.57 ns against 1.30 to 1.44 ns at fast), within about 0.2 ns of the partitions' port registers, and the top needs 555 hold buffers. The tree builder's answer to the offset is not monotonic, so after any change to the top's netlist or placement the clock report must be read again. In release 1.2 both levels' trees changed with their clock gates (the partition's view now gives 2.60 ns), and new trials at 0.5 to 0.9 ns gave 0.6 ns. The top's registers are now clocked at 2.51 to 3.58 ns against means of 3.17 to 3.24 ns for the partitions' registers, and the top needs 916 hold buffers (:doc:`../runs/2026-12-26-power-recovery`, Clock balance of the top).
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 both derivative levels carry spare cells, so that a logic fix after tape-out can be made in the metal layers alone. We size them at about 1% of each level's logic cells, in groups of ten that hold what a typical fix needs: a few inverting gates, an XOR (the encoder's fixes are most likely parity logic), a multiplexer, a strong buffer for a long new net and one flop. The flop is the design's own scan flop with asynchronous reset, so a fixed register resets like its neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count per group
+     - Width (um)
+   * - ``sg13g2_inv_2``
+     - 2
+     - 1.92
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 2.88
+   * - ``sg13g2_nor2_2``
+     - 1
+     - 2.88
+   * - ``sg13g2_a21o_2`` (AND-OR)
+     - 1
+     - 3.84
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 3.84
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 5.28
+   * - ``sg13g2_buf_8``
+     - 1
+     - 6.24
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 16.80
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 and 1
+     - 1.92
+
+Every input of a group is tied through the group's own tie cells, each of which drives at most eight pins (the library's fanout limit). The flop's clock is tied low and its reset high, so it never loads, and its scan input and enable are tied low, so no chain reaches it. Outputs are left unconnected. A group takes two rows of about 34 um and 212.28 um2, of which 183.25 um2 are the ten spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ``eqam16_part``
+     - ``eqam16_top``
+   * - synthesized logic cells (buffers and ties aside)
+     - 16,226
+     - 12,105
+   * - 1% of them, in groups of ten
+     - 162, 16 groups
+     - 121, 12 groups
+   * - spare cells and their ties
+     - 160 and 64
+     - 120 and 48
+   * - area of the groups
+     - 3,396 um2
+     - 2,547 um2
+
+In the partition the groups stand on a grid of four columns by three rows in the channel, at x = 525, 875, 1,225 and 1,575 um and y = 440, 520 and 600 um (350 um and 80 um apart). In release 1.2's placement the ingress registers lay between x = 430 and 929 um, the encoder's between 956 and 1,159 um and the output stage's between 1,286 and 1,838 um, so every unit of the datapath has a group within about 175 um. The lowest grid row stays above the upright context SRAM's keep-out, which reaches y = 426.6 um. Most of the encoder places in the gap between banks 0 and 1 and in the slot beside the context SRAM, so a fifth column of four groups stands at x = 1,060 um, at y = 720 and 860 um in the gap and 120 and 260 um in the slot.
+
+At the top the groups stand in three columns, at x = 60 and 220 um in the west strip and x = 2,310.24 um in the east strip, each at the height of a partition's middle (y = 487.62, 1,492.86, 2,498.10 and 3,503.34 um). The west strip holds the ingress, the configuration shadows beside each partition and the AHB slave, and the east strip the symbol output registers.
+
+The floorplan stage places the groups after the power grid and before any standard cell, fixed, on the row and site at or above each grid point, and stops if a spare cell leaves the rows or meets another instance. Placement, the tree and the repairs are then built around them. They are not counted in the outline's starting utilization, which is derived from the netlist at RTL freeze, and they raise the partition's utilization from 51.9% to 52.4% at the floorplan and from 54.3% to 54.8% placed. ``make check-floorplan-part`` and ``make check-floorplan-top`` hold the count, names, cells, places and connections of every group, and that no spare flop is on a chain.

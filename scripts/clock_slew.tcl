@@ -87,6 +87,12 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     fail "report_parasitic_annotation could not be parsed"
     finish
 }
+
+# Spare cells' outputs drive no net, so they carry no parasitics.
+set unannotated_pins [lmap pin [split [string trim [regsub -all {Found[^\n]*\n?} $annotation {}]] "\n"] { string trim $pin }]
+set spare_outputs [lsearch -all -regexp $unannotated_pins {(^|/)spare_\d+_[a-z0-9]+/[A-Z_]+$}]
+puts "clock_slew: [llength $spare_outputs] spare cell outputs left unconnected"
+set unannotated [expr {$unannotated - [llength $spare_outputs]}]
 if {$unannotated || $partial} {
     fail "$spef leaves $unannotated drivers without parasitics and $partial in part"
     puts $annotation
