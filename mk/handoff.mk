@@ -12,9 +12,6 @@ HANDOFF_READBACK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_SIGNOFF := $(BUILD)/signoff
 LAYOUT_THREADS ?= 4
 
-# The written SDC keeps the reference registers that the port budgets get at this corner.
-HANDOFF_SDC_CORNER := slow_1p08V_125C
-
 # A read-back pair may differ by 2% of the core clock's period, the sign-off record's tolerance.
 HANDOFF_CLOCK := core_clk
 HANDOFF_TOLERANCE_PCT := 2
@@ -40,7 +37,7 @@ HANDOFF_$(1)_VIEWS := $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef 
   $(foreach corner,$(TECH_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib)
 HANDOFF_$(1)_NETLISTS := $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v
 HANDOFF_$(1)_SPEFS := $(foreach corner,$(TECH_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef)
-HANDOFF_$(1)_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
+HANDOFF_$(1)_SDCS := $(foreach corner,$(TECH_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
 HANDOFF_FILES += $$(HANDOFF_$(1)_VIEWS) $$(HANDOFF_$(1)_NETLISTS) $$(HANDOFF_$(1)_SPEFS) $$(HANDOFF_$(1)_SDCS)
 
 # GDS, abstract and Liberty, as the layout flow wrote them
@@ -83,30 +80,35 @@ $(HANDOFF_WORK)/$(1)/signoff_spef.txt: $(HANDOFF_WORK)/$(1)/signoff_spef.stamp
 	@$$(PYTHON) scripts/handoff.py parasitics --design $(1) --ours $(HANDOFF_DIR)/$(1) \
 	  --signoff $(HANDOFF_SIGNOFF)/$(1)/parasitics --corners $$(TECH_CORNERS) --out $$@
 
-# constraints, one session a mode
-$(HANDOFF_WORK)/$(1)/constraints.stamp: $(BUILD)/$(1)/layout/6_final.odb $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SDC_CORNER).spef \
-  $(call handoff_block_lib,$(2),$(HANDOFF_SDC_CORNER)) FORCE
-	$$(call content_stamp,$$@,$(BUILD)/$(1)/layout/6_final.odb $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SDC_CORNER).spef \
-	  $(call handoff_block_lib,$(2),$(HANDOFF_SDC_CORNER)) $$(LIB_$(HANDOFF_SDC_CORNER)) constraints/$(1).sdc $$(SDC_HELPER) \
-	  $$(LAYOUT_TECH) scripts/handoff/constraints.tcl scripts/handoff.py,$$(HANDOFF_WORDS))
-
-$$(HANDOFF_$(1)_SDCS) &: $(HANDOFF_WORK)/$(1)/constraints.stamp
-	@for mode in $(HANDOFF_MODES); do \
-	  log=$(HANDOFF_WORK)/$(1)/constraints_$$$$mode.log; echo "handoff: scripts/handoff/constraints.tcl $$$$mode > $$$$log"; \
-	  $$(HANDOFF_ENV) DESIGN=$(1) HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) \
-	    HANDOFF_DB=$(BUILD)/$(1)/layout/6_final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SDC_CORNER).spef \
-	    HANDOFF_BLOCK_LIBS="$(call handoff_block_lib,$(2),$(HANDOFF_SDC_CORNER))" HANDOFF_PROJECT_SDC=constraints/$(1).sdc \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$$$mode.sdc $$(PNR) scripts/handoff/constraints.tcl > $$$$log 2>&1 \
-	    || { tail -n 30 $$$$log; echo "handoff: constraints of $(1) in $$$$mode failed, see $$$$log"; exit 1; }; \
-	done
-	@$$(PYTHON) scripts/handoff.py sdc $$(HANDOFF_$(1)_SDCS)
-
 # read-back
 $(HANDOFF_WORK)/$(1)/readback.stamp: $(HANDOFF_DIR)/$(1)/$(1).v $$(HANDOFF_$(1)_SPEFS) $$(HANDOFF_$(1)_SDCS) \
   $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(call handoff_block_lib,$(2),$(corner))) FORCE
 	$$(call content_stamp,$$@,$(HANDOFF_DIR)/$(1)/$(1).v $$(HANDOFF_$(1)_SPEFS) $$(HANDOFF_$(1)_SDCS) \
 	  $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(call handoff_block_lib,$(2),$(corner)) $$(LIB_$(corner))) \
 	  constraints/$(1).sdc $$(SDC_HELPER) $$(LAYOUT_TECH) scripts/handoff/readback.tcl,$$(HANDOFF_WORDS) $(HANDOFF_CLOCK))
+endef
+
+# constraints, one session a mode and corner
+# The port delays name the register nearest the mean clock arrival at the session's own corner, so
+# each corner gets its own SDC, written with that corner's libraries, SPEF and block view.
+# $(call handoff_constraints,DESIGN,BLOCK,CORNER)
+define handoff_constraints
+$(HANDOFF_WORK)/$(1)/constraints_$(3).stamp: $(BUILD)/$(1)/layout/6_final.odb $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+  $(call handoff_block_lib,$(2),$(3)) FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/layout/6_final.odb $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+	  $(call handoff_block_lib,$(2),$(3)) $$(LIB_$(3)) constraints/$(1).sdc $$(SDC_HELPER) \
+	  $$(LAYOUT_TECH) scripts/handoff/constraints.tcl scripts/handoff.py,$$(HANDOFF_WORDS))
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(3).sdc) &: $(HANDOFF_WORK)/$(1)/constraints_$(3).stamp
+	@for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_WORK)/$(1)/constraints_$$$${mode}_$(3).log; echo "handoff: scripts/handoff/constraints.tcl $$$$mode $(3) > $$$$log"; \
+	  $$(HANDOFF_ENV) DESIGN=$(1) HANDOFF_MODE=$$$$mode HANDOFF_CORNER=$(3) \
+	    HANDOFF_DB=$(BUILD)/$(1)/layout/6_final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+	    HANDOFF_BLOCK_LIBS="$(call handoff_block_lib,$(2),$(3))" HANDOFF_PROJECT_SDC=constraints/$(1).sdc \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$$${mode}_$(3).sdc $$(PNR) scripts/handoff/constraints.tcl > $$$$log 2>&1 \
+	    || { tail -n 30 $$$$log; echo "handoff: constraints of $(1) in $$$$mode at $(3) failed, see $$$$log"; exit 1; }; \
+	done
+	@$$(PYTHON) scripts/handoff.py sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(3).sdc)
 endef
 
 # $(call handoff_readback,DESIGN,BLOCK,MODE,CORNER,KIND,SDC): figures of one fresh timing session
@@ -124,12 +126,14 @@ HANDOFF_BLOCK_$(PART) :=
 HANDOFF_BLOCK_$(TOP) := $(PART)
 HANDOFF_FILES :=
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(HANDOFF_BLOCK_$(level)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(TECH_CORNERS), \
+  $(eval $(call handoff_constraints,$(level),$(HANDOFF_BLOCK_$(level)),$(corner)))))
 
 HANDOFF_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
   $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(HANDOFF_WORK)/readback/$(level)/$(mode)/$(corner))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_READBACK_CORNERS), \
   $(eval $(call handoff_readback,$(level),$(HANDOFF_BLOCK_$(level)),$(mode),$(corner),project,constraints/$(level).sdc)) \
-  $(eval $(call handoff_readback,$(level),$(HANDOFF_BLOCK_$(level)),$(mode),$(corner),written,$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc)))))
+  $(eval $(call handoff_readback,$(level),$(HANDOFF_BLOCK_$(level)),$(mode),$(corner),written,$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))))
 
 # read-back table and manifest, redone when the files they list or the scripts change
 $(HANDOFF_WORK)/summary.stamp: FORCE
@@ -138,8 +142,11 @@ $(HANDOFF_WORK)/summary.stamp: FORCE
 $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt: $(foreach run,$(HANDOFF_RUNS),$(run)/project.txt $(run)/written.txt) $(HANDOFF_WORK)/summary.stamp
 	@$(PYTHON) scripts/handoff.py readback --table $@ --tolerance-pct $(HANDOFF_TOLERANCE_PCT) --clock $(HANDOFF_CLOCK) $(HANDOFF_RUNS)
 
+# Earlier hand-offs wrote one SDC a mode, with the slow corner's reference registers, so these go.
 $(HANDOFF_DIR)/MANIFEST$(HANDOFF_SUFFIX).sha256: $(HANDOFF_FILES) $(HANDOFF_WORK)/summary.stamp
-	@$(PYTHON) scripts/handoff.py manifest --out $@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level))
+	@rm -f $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
+	@$(PYTHON) scripts/handoff.py manifest --out $@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)) \
+	  --expect $(HANDOFF_FILES)
 
 # Both sets, release 1.0 first. make signoff checks the build for the withdrawn SRAM before the
 # hand-off exists, so each set's hand-off checks the hand-off folder once it is complete.
@@ -169,7 +176,7 @@ handoff_selftest_session = $(HANDOFF_ENV) DESIGN=$(PART) HANDOFF_MODE=func HANDO
 # core clock, and must not pass an unfinished report. The project's own SDC is no plain SDC.
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 HANDOFF_SELFTEST_RUN := $(HANDOFF_WORK)/readback/$(PART)/func/slow_1p08V_125C
-HANDOFF_SELFTEST_SDC := $(HANDOFF_DIR)/$(PART)/$(PART)_func.sdc
+HANDOFF_SELFTEST_SDC := $(HANDOFF_DIR)/$(PART)/$(PART)_func_slow_1p08V_125C.sdc
 
 handoff-sdc-selftest: $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt
 	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST)
@@ -192,11 +199,14 @@ handoff-sdc-selftest: $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt
 	@echo "handoff-sdc-selftest: every bad input failed as expected"
 
 # The other checks must fail on an abstract without obstructions, on a netlist with supplies given
-# as the logical one, and on parasitics of the wrong corners.
+# as the logical one, on parasitics of the wrong corners and on a folder with a file that the
+# hand-off no longer writes.
 HANDOFF_CHECKS_SELFTEST := $(HANDOFF_WORK)/checks_selftest
+HANDOFF_PART_FILES := $(notdir $(filter $(HANDOFF_DIR)/$(PART)/%,$(HANDOFF_FILES)))
 
 handoff-checks-selftest: $(HANDOFF_FILES)
-	@rm -rf $(HANDOFF_CHECKS_SELFTEST); mkdir -p $(HANDOFF_CHECKS_SELFTEST)/layout $(HANDOFF_CHECKS_SELFTEST)/spef
+	@rm -rf $(HANDOFF_CHECKS_SELFTEST); mkdir -p $(HANDOFF_CHECKS_SELFTEST)/layout $(HANDOFF_CHECKS_SELFTEST)/spef \
+	  $(HANDOFF_CHECKS_SELFTEST)/folder
 	@ln -s $(foreach file,6_final.def 6_final.gds $(foreach corner,$(TECH_CORNERS),$(PART)_$(corner).lib), \
 	  $(abspath $(BUILD))/$(PART)/layout/$(file)) $(HANDOFF_CHECKS_SELFTEST)/layout/
 	@sed '/^  OBS/,/^  END$$/d' $(BUILD)/$(PART)/layout/$(PART).lef > $(HANDOFF_CHECKS_SELFTEST)/layout/$(PART).lef
@@ -213,4 +223,9 @@ handoff-checks-selftest: $(HANDOFF_FILES)
 	$(call handoff_expect,1,counts capacitance in,$(HANDOFF_CHECKS_SELFTEST)/parasitics.log, \
 	  $(PYTHON) scripts/handoff.py parasitics --design $(PART) --ours $(HANDOFF_CHECKS_SELFTEST)/spef \
 	  --signoff $(HANDOFF_SIGNOFF)/$(PART)/parasitics --corners $(TECH_CORNERS) --out $(HANDOFF_CHECKS_SELFTEST)/parasitics.txt)
+	@ln -s $(addprefix $(abspath $(HANDOFF_DIR))/$(PART)/,$(HANDOFF_PART_FILES)) $(HANDOFF_CHECKS_SELFTEST)/folder/
+	@cp $(HANDOFF_DIR)/$(PART)/$(PART)_func_slow_1p08V_125C.sdc $(HANDOFF_CHECKS_SELFTEST)/folder/$(PART)_func.sdc
+	$(call handoff_expect,1,not of this hand-off,$(HANDOFF_CHECKS_SELFTEST)/manifest.log, \
+	  $(PYTHON) scripts/handoff.py manifest --out $(HANDOFF_CHECKS_SELFTEST)/MANIFEST.sha256 $(HANDOFF_CHECKS_SELFTEST)/folder \
+	  --expect $(addprefix $(HANDOFF_CHECKS_SELFTEST)/folder/,$(HANDOFF_PART_FILES)))
 	@echo "handoff-checks-selftest: every bad input failed as expected"

@@ -564,6 +564,10 @@ def command_manifest(args):
         if not found:
             fail(f"{folder} holds no file", 2)
         files += found
+    expected = {Path(name) for name in args.expect}
+    stale = [path for path in files if path not in expected]
+    if stale:
+        fail(f"{stale[0]} is not of this hand-off" + (f", nor are {len(stale) - 1} more files" if len(stale) > 1 else ""))
     uncovered = sorted({kind_of(path) for path in files} - SUFFIXES)
     if uncovered:
         fail(f"the withdrawn-macro check reads no {', '.join(uncovered)} file, so add the kind to scripts/check_withdrawn.py")
@@ -626,6 +630,7 @@ def main():
 
     manifest = commands.add_parser("manifest", help="sizes and SHA-256 of every file in the folders")
     manifest.add_argument("--out", required=True)
+    manifest.add_argument("--expect", nargs="+", required=True, help="every file that the folders may hold")
     manifest.add_argument("folders", nargs="+")
 
     args = parser.parse_args()

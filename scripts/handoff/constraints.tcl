@@ -1,4 +1,4 @@
-# Constraints of a routed level in one mode, written out as plain SDC with every reference resolved
+# Constraints of a routed level in one mode at one corner, written out as plain SDC with every reference resolved
 
 source $::env(TECH_TCL)
 set_thread_count $::env(LAYOUT_THREADS)
@@ -13,7 +13,8 @@ read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 
 # The project's SDC places its port budgets against the mean clock arrival of the built tree, and
-# names the register nearest that mean as the reference pin of every port delay.
+# names the register nearest that mean as the reference pin of every port delay. The register is
+# chosen at this session's corner, so the written file holds for this corner only.
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 with_output_to_variable messages {
