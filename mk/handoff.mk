@@ -8,13 +8,12 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SUFFIX := $(if $(filter eqam,$(SET)),,_$(SET))
 HANDOFF_LEVELS := $(PART) $(TOP)
 HANDOFF_MODES := func shift
-HANDOFF_READBACK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_SIGNOFF := $(BUILD)/signoff
 LAYOUT_THREADS ?= 4
 
-# A read-back pair may differ by 2% of the core clock's period, the sign-off record's tolerance.
+# A read-back pair may differ by 5 ps in any slack, and the period and counts must be equal.
 HANDOFF_CLOCK := core_clk
-HANDOFF_TOLERANCE_PCT := 2
+HANDOFF_TOLERANCE_NS := 0.005
 
 # This file is read before mk/layout.mk, so targets and prerequisites name the layout's files by
 # path, and the layout's variables are used in recipes only.
@@ -82,9 +81,9 @@ $(HANDOFF_WORK)/$(1)/signoff_spef.txt: $(HANDOFF_WORK)/$(1)/signoff_spef.stamp
 
 # read-back
 $(HANDOFF_WORK)/$(1)/readback.stamp: $(HANDOFF_DIR)/$(1)/$(1).v $$(HANDOFF_$(1)_SPEFS) $$(HANDOFF_$(1)_SDCS) \
-  $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(call handoff_block_lib,$(2),$(corner))) FORCE
+  $(foreach corner,$(TECH_CORNERS),$(call handoff_block_lib,$(2),$(corner))) FORCE
 	$$(call content_stamp,$$@,$(HANDOFF_DIR)/$(1)/$(1).v $$(HANDOFF_$(1)_SPEFS) $$(HANDOFF_$(1)_SDCS) \
-	  $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(call handoff_block_lib,$(2),$(corner)) $$(LIB_$(corner))) \
+	  $(foreach corner,$(TECH_CORNERS),$(call handoff_block_lib,$(2),$(corner)) $$(LIB_$(corner))) \
 	  constraints/$(1).sdc $$(SDC_HELPER) $$(LAYOUT_TECH) scripts/handoff/readback.tcl,$$(HANDOFF_WORDS) $(HANDOFF_CLOCK))
 endef
 
@@ -130,8 +129,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(TECH_CORNERS), \
   $(eval $(call handoff_constraints,$(level),$(HANDOFF_BLOCK_$(level)),$(corner)))))
 
 HANDOFF_RUNS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-  $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(HANDOFF_WORK)/readback/$(level)/$(mode)/$(corner))))
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_READBACK_CORNERS), \
+  $(foreach corner,$(TECH_CORNERS),$(HANDOFF_WORK)/readback/$(level)/$(mode)/$(corner))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TECH_CORNERS), \
   $(eval $(call handoff_readback,$(level),$(HANDOFF_BLOCK_$(level)),$(mode),$(corner),project,constraints/$(level).sdc)) \
   $(eval $(call handoff_readback,$(level),$(HANDOFF_BLOCK_$(level)),$(mode),$(corner),written,$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))))
 
@@ -140,7 +139,7 @@ $(HANDOFF_WORK)/summary.stamp: FORCE
 	$(call content_stamp,$@,scripts/handoff.py scripts/check_withdrawn.py,)
 
 $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt: $(foreach run,$(HANDOFF_RUNS),$(run)/project.txt $(run)/written.txt) $(HANDOFF_WORK)/summary.stamp
-	@$(PYTHON) scripts/handoff.py readback --table $@ --tolerance-pct $(HANDOFF_TOLERANCE_PCT) --clock $(HANDOFF_CLOCK) $(HANDOFF_RUNS)
+	@$(PYTHON) scripts/handoff.py readback --table $@ --tolerance-ns $(HANDOFF_TOLERANCE_NS) $(HANDOFF_RUNS)
 
 # Earlier hand-offs wrote one SDC a mode, with the slow corner's reference registers, so these go.
 $(HANDOFF_DIR)/MANIFEST$(HANDOFF_SUFFIX).sha256: $(HANDOFF_FILES) $(HANDOFF_WORK)/summary.stamp

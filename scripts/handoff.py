@@ -447,7 +447,8 @@ def command_sdc(args):
 
 
 # read-back
-COUNTS = ("unannotated_drivers", "partial_drivers", "unconstrained_endpoints")
+# the period and these counts must be equal; every other figure is a slack in ns
+EXACT = ("period_ns", "unannotated_drivers", "partial_drivers", "unconstrained_endpoints")
 LABELS = ("design", "mode", "corner", "sdc")
 
 
@@ -468,6 +469,11 @@ def figures(path):
     return found
 
 
+def gap(ours, theirs):
+    """Distance of two slacks in ns, rounded to the reports' 0.1 ps."""
+    return round(abs(float(ours) - float(theirs)), 4)
+
+
 def differences(project, written, tolerance):
     """(key, written, project) of every figure that differs by more than the tolerance."""
     found = []
@@ -475,18 +481,18 @@ def differences(project, written, tolerance):
         if key in LABELS:
             continue
         ours, theirs = written.get(key, "none"), project.get(key, "none")
-        if key in COUNTS:
-            if ours != theirs:
+        if key in EXACT:
+            if ours == "none" or theirs == "none" or float(ours) != float(theirs):
                 found.append((key, ours, theirs))
         elif (ours == "none") != (theirs == "none"):
             found.append((key, ours, theirs))
-        elif ours != "none" and abs(float(ours) - float(theirs)) > tolerance:
+        elif ours != "none" and gap(ours, theirs) > tolerance:
             found.append((key, ours, theirs))
     return found
 
 
-def compare_pair(project_path, written_path, tolerance_pct):
-    """Returns (row values, differences); exits 2 where a report can't be read."""
+def compare_pair(project_path, written_path, tolerance):
+    """Returns (project, written, differences); exits 2 where a report can't be read."""
     project, written = figures(project_path), figures(written_path)
     for path, found in ((project_path, project), (written_path, written)):
         if found is None:
@@ -495,30 +501,29 @@ def compare_pair(project_path, written_path, tolerance_pct):
         if project.get(key) != written.get(key):
             fail(f"{project_path} and {written_path} are of different runs ({key})", 2)
     try:
-        tolerance = tolerance_pct / 100 * float(project["period_ns"])
         found = differences(project, written, tolerance)
-    except (KeyError, ValueError) as error:
+    except ValueError as error:
         fail(f"{project_path} or {written_path} holds no number where one is expected: {error}", 2)
-    return project, written, tolerance, found
+    return project, written, found
 
 
 def describe(project, found, tolerance):
     label = f"{project['design']} {project['mode']} {project['corner']}"
     lines = []
     for key, ours, theirs in found:
-        if key in COUNTS:
-            reason = "counts must be equal"
+        if key in EXACT:
+            reason = "must be equal"
         elif "none" in (ours, theirs):
             reason = "only one session has such paths"
         else:
-            reason = f"{abs(float(ours) - float(theirs)):.3f} ns apart, more than {tolerance:.3f}"
+            reason = f"{gap(ours, theirs):.4f} ns apart, more than {tolerance:.4f}"
         lines.append(f"{label}: {key} written {ours}, project {theirs} ({reason})")
     return lines
 
 
 def command_compare(args):
-    project, written, tolerance, found = compare_pair(args.project, args.written, args.tolerance_pct)
-    for line in describe(project, found, tolerance):
+    project, written, found = compare_pair(args.project, args.written, args.tolerance_ns)
+    for line in describe(project, found, args.tolerance_ns):
         print(f"handoff: {line}")
     if found:
         sys.exit(1)
@@ -528,21 +533,22 @@ def command_compare(args):
 def command_readback(args):
     rows, messages = [], []
     for run in args.runs:
-        project, written, tolerance, found = compare_pair(f"{run}/project.txt", f"{run}/written.txt", args.tolerance_pct)
-        worst = max((abs(float(written[key]) - float(project[key])), key) for key in project
-                    if key.endswith("_ns") and written.get(key, "none") != "none" and project[key] != "none") if not found else None
+        project, written, found = compare_pair(f"{run}/project.txt", f"{run}/written.txt", args.tolerance_ns)
+        gaps = [gap(written[key], project[key]) for key in project
+                if key.endswith("_ns") and key not in EXACT and "none" not in (written.get(key, "none"), project[key])]
         rows.append((project["design"], project["mode"], project["corner"],
                      written["setup_ns"], project["setup_ns"], written["hold_ns"], project["hold_ns"],
-                     f"{worst[0]:.4f}" if worst else "-", f"{tolerance:.3f}", "pass" if not found else "FAIL"))
-        messages += describe(project, found, tolerance)
-    header = ("level", "mode", "corner", "setup_sdc", "setup_proj", "hold_sdc", "hold_proj", "most_apart", "tolerance", "verdict")
+                     f"{max(gaps):.4f}" if gaps else "-", "FAIL" if found else "pass"))
+        messages += describe(project, found, args.tolerance_ns)
+    header = ("level", "mode", "corner", "setup_sdc", "setup_proj", "hold_sdc", "hold_proj", "most_apart", "verdict")
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     table = [" ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() for row in [header] + rows]
     notes = [
-        "# worst setup and hold slack in ns, each from a fresh session on the logical netlist, the hand-off SPEF",
-        "# and either the written SDC (_sdc) or the project's own (_proj); most_apart is the largest gap over",
-        f"# all figures of the pair (worst slack per path group, from inputs, to outputs); the tolerance is",
-        f"# {args.tolerance_pct:g}% of the period of {args.clock}",
+        "# worst setup and hold slack in ns, from fresh sessions at each corner on the logical netlist and that",
+        "# corner's hand-off SPEF, under the corner's written SDC (_sdc) and under the project's own (_proj)",
+        "# A pair passes when the worst setup and hold, each path group's worst setup and hold, and the worst",
+        f"# slack from inputs and to outputs agree within {args.tolerance_ns * 1000:g} ps ({args.tolerance_ns:g} ns), and the period,",
+        "# the unannotated drivers and the unconstrained endpoints are equal. most_apart is the largest slack gap.",
     ]
     Path(args.table).write_text("\n".join(notes + table + messages) + "\n")
     print("\n".join(table))
@@ -620,12 +626,11 @@ def main():
     compare = commands.add_parser("compare", help="compare one read-back of a written SDC with the project's")
     compare.add_argument("--project", required=True)
     compare.add_argument("--written", required=True)
-    compare.add_argument("--tolerance-pct", type=float, default=2.0)
+    compare.add_argument("--tolerance-ns", type=float, default=0.005, help="largest slack gap that passes")
 
     readback = commands.add_parser("readback", help="compare every read-back and write the table")
     readback.add_argument("--table", required=True)
-    readback.add_argument("--tolerance-pct", type=float, default=2.0)
-    readback.add_argument("--clock", required=True, help="the clock whose period sets the tolerance")
+    readback.add_argument("--tolerance-ns", type=float, default=0.005, help="largest slack gap that passes")
     readback.add_argument("runs", nargs="+", help="folders with project.txt and written.txt")
 
     manifest = commands.add_parser("manifest", help="sizes and SHA-256 of every file in the folders")
