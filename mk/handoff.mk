@@ -165,17 +165,22 @@ define handoff_expect
 	  || { echo "handoff self-test: expected exit $(1) and '$(2)', got exit $$status, see $(3)"; exit 1; }
 endef
 
-# $(call handoff_selftest_session,SDC,FIGURES): the partition timed in func at the slow corner under SDC
-handoff_selftest_session = $(HANDOFF_ENV) DESIGN=$(PART) HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C \
-  HANDOFF_KIND=written HANDOFF_CLOCK=$(HANDOFF_CLOCK) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(PART)/$(PART).v \
-  HANDOFF_SPEF=$(HANDOFF_DIR)/$(PART)/$(PART)_slow_1p08V_125C.spef HANDOFF_BLOCK_LIBS= HANDOFF_SDC=$(1) \
-  HANDOFF_FIGURES=$(2) $(call TIME_SCRIPT,scripts/handoff/readback.tcl) > $(2:.txt=.log) 2>&1
+# $(call handoff_selftest_session,DESIGN,BLOCK,CORNER,SDC,FIGURES): the level timed in func under SDC
+handoff_selftest_session = $(HANDOFF_ENV) DESIGN=$(1) HANDOFF_MODE=func HANDOFF_CORNER=$(3) \
+  HANDOFF_KIND=written HANDOFF_CLOCK=$(HANDOFF_CLOCK) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef HANDOFF_BLOCK_LIBS="$(call handoff_block_lib,$(2),$(3))" \
+  HANDOFF_SDC=$(4) HANDOFF_FIGURES=$(5) $(call TIME_SCRIPT,scripts/handoff/readback.tcl) > $(5:.txt=.log) 2>&1
 
-# The read-back must fail on a written SDC without its output delays and on one with a shorter
-# core clock, and must not pass an unfinished report. The project's own SDC is no plain SDC.
+# The read-back must fail on a written SDC without its output delays, on one with a shorter core
+# clock and on the top's slow SDC timed at the fast corner, and must not pass an unfinished report.
+# The project's own SDC is no plain SDC.
 HANDOFF_SELFTEST := $(HANDOFF_WORK)/selftest
 HANDOFF_SELFTEST_RUN := $(HANDOFF_WORK)/readback/$(PART)/func/slow_1p08V_125C
 HANDOFF_SELFTEST_SDC := $(HANDOFF_DIR)/$(PART)/$(PART)_func_slow_1p08V_125C.sdc
+HANDOFF_SELFTEST_FAST_RUN := $(HANDOFF_WORK)/readback/$(TOP)/func/fast_1p32V_m40C
+HANDOFF_SELFTEST_SLOW_SDC := $(HANDOFF_DIR)/$(TOP)/$(TOP)_func_slow_1p08V_125C.sdc
+HANDOFF_SELFTEST_FAST_SDC := $(HANDOFF_DIR)/$(TOP)/$(TOP)_func_fast_1p32V_m40C.sdc
+HANDOFF_COMPARE = $(PYTHON) scripts/handoff.py compare --tolerance-ns $(HANDOFF_TOLERANCE_NS)
 
 handoff-sdc-selftest: $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt
 	@rm -rf $(HANDOFF_SELFTEST); mkdir -p $(HANDOFF_SELFTEST)
@@ -184,15 +189,21 @@ handoff-sdc-selftest: $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt
 	@sed '$$d' $(HANDOFF_SELFTEST_RUN)/written.txt > $(HANDOFF_SELFTEST)/unfinished.txt
 	@for edit in no_outputs period; do \
 	  ! cmp -s $(HANDOFF_SELFTEST)/$$edit.sdc $(HANDOFF_SELFTEST_SDC) || { echo "handoff self-test: $$edit.sdc is unchanged"; exit 1; }; \
-	  $(call handoff_selftest_session,$(HANDOFF_SELFTEST)/$$edit.sdc,$(HANDOFF_SELFTEST)/$$edit.txt) \
+	  $(call handoff_selftest_session,$(PART),,slow_1p08V_125C,$(HANDOFF_SELFTEST)/$$edit.sdc,$(HANDOFF_SELFTEST)/$$edit.txt) \
 	    || { echo "handoff self-test: the session on $$edit.sdc failed, see $(HANDOFF_SELFTEST)/$$edit.log"; exit 1; }; \
 	done
+	@! cmp -s $(HANDOFF_SELFTEST_SLOW_SDC) $(HANDOFF_SELFTEST_FAST_SDC) \
+	  || { echo "handoff self-test: the slow and fast SDCs of $(TOP) are the same"; exit 1; }
+	@$(call handoff_selftest_session,$(TOP),$(PART),fast_1p32V_m40C,$(HANDOFF_SELFTEST_SLOW_SDC),$(HANDOFF_SELFTEST)/wrong_corner.txt) \
+	  || { echo "handoff self-test: the session on $(HANDOFF_SELFTEST_SLOW_SDC) failed, see $(HANDOFF_SELFTEST)/wrong_corner.log"; exit 1; }
 	$(call handoff_expect,1,setup_to_outputs_ns written none,$(HANDOFF_SELFTEST)/no_outputs.compare, \
-	  $(PYTHON) scripts/handoff.py compare --project $(HANDOFF_SELFTEST_RUN)/project.txt --written $(HANDOFF_SELFTEST)/no_outputs.txt)
+	  $(HANDOFF_COMPARE) --project $(HANDOFF_SELFTEST_RUN)/project.txt --written $(HANDOFF_SELFTEST)/no_outputs.txt)
 	$(call handoff_expect,1,period_ns written 8.0000,$(HANDOFF_SELFTEST)/period.compare, \
-	  $(PYTHON) scripts/handoff.py compare --project $(HANDOFF_SELFTEST_RUN)/project.txt --written $(HANDOFF_SELFTEST)/period.txt)
+	  $(HANDOFF_COMPARE) --project $(HANDOFF_SELFTEST_RUN)/project.txt --written $(HANDOFF_SELFTEST)/period.txt)
+	$(call handoff_expect,1,: hold_[a-z_]*ns written,$(HANDOFF_SELFTEST)/wrong_corner.compare, \
+	  $(HANDOFF_COMPARE) --project $(HANDOFF_SELFTEST_FAST_RUN)/project.txt --written $(HANDOFF_SELFTEST)/wrong_corner.txt)
 	$(call handoff_expect,2,missing or unfinished,$(HANDOFF_SELFTEST)/unfinished.compare, \
-	  $(PYTHON) scripts/handoff.py compare --project $(HANDOFF_SELFTEST_RUN)/project.txt --written $(HANDOFF_SELFTEST)/unfinished.txt)
+	  $(HANDOFF_COMPARE) --project $(HANDOFF_SELFTEST_RUN)/project.txt --written $(HANDOFF_SELFTEST)/unfinished.txt)
 	$(call handoff_expect,1,source is no SDC command,$(HANDOFF_SELFTEST)/project_sdc.lint, \
 	  $(PYTHON) scripts/handoff.py sdc constraints/$(PART).sdc)
 	@echo "handoff-sdc-selftest: every bad input failed as expected"
