@@ -65,3 +65,9 @@ check-tm2-selftest:
 	    || { echo "check-tm2-selftest: violations differ from tests/tm2/expected.txt" >&2; exit 1; }
 
 SIGNOFF_SCRIPTS += check-tm2 check-supply-points-selftest
+
+# closest approach of the top's wires to the partitions' outlines, which the fill notes give
+.PHONY: fill-edge-gap
+fill-edge-gap: $(TOP_FINAL).gds
+	@mkdir -p $(CHECKS_DIR)
+	$(KLAYOUT_PYTHON) scripts/fill_edge_gap.py $(TOP_FINAL).gds --partition $(PART) | tee $(CHECKS_DIR)/fill_edge_gap.txt
