@@ -2,9 +2,10 @@
 
 .PHONY: check-release check-release-selftest
 
-# the release of each set; release 1.1 (runs/release-1.1.sha256) is rebuilt from its own commit, b8c9afb
+# the release of each set; releases 1.1 and 1.2 (runs/release-1.1.sha256, runs/release-1.2.sha256) are rebuilt
+# from their own commits, b8c9afb and 1214253
 RELEASE_NAME_eqam := 1.0
-RELEASE_NAME_eqam16 := 1.2
+RELEASE_NAME_eqam16 := 1.3
 RELEASE_NAME := $(RELEASE_NAME_$(SET))
 RELEASE_HASHES := runs/release-$(RELEASE_NAME).sha256
 RELEASE_CHECK := $(SET_DIR)/checks/release
