@@ -3,12 +3,12 @@
 set script_dir [file dirname [info script]]
 
 # The tree builder balances the top's registers against each partition's clock pin plus the late
-# insertion delay of the partition's view (2.60 ns at slow, its latest register), and builds the top's
-# branches short of that once routed. It reads a copy of the slow view with 0.6 ns more. Its answer
+# insertion delay of the partition's view (2.04 ns at slow, its latest register), and builds the top's
+# branches short of that once routed. It reads a copy of the slow view with 0.7 ns more. Its answer
 # is not monotonic in the offset, so the value comes from trial layouts read in the clock report and
 # flat timing, and must be found again whenever either level's tree changes.
 source $script_dir/../common/cts_view.tcl
-set insertion_offset 0.6
+set insertion_offset 0.7
 set ::env(BLOCK_LIBS) [tree_builder_libs $::env(BLOCK_LIBS) slow_1p08V_125C core_clk $insertion_offset \
   $::env(LAYOUT_DIR)/cts_view]
 
