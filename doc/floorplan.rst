@@ -194,7 +194,7 @@ The derivative's constraints hold every clock pin to 0.25 ns of transition at ev
 
 The partition's SRAM clocks are joined to the tree at the latest tree level that arrives at least 0.8 ns ahead of the registers' mean arrival. The tree's levels lie about 0.6 ns apart, more than the 0.3 ns window that release 1.0's join searches, so the derivative takes the level itself, which gives the banks a lead of about 1.4 ns.
 
-The derivative's partition view gives a late insertion of 2.54 ns at slow, and with it the tree builder clocked the top's registers about 1 ns ahead of the partitions' (1.97 to 2.26 ns against 3.04 to 3.29 ns). That cost 1,472 hold buffers, most of them on the 796 paths into the partitions. The derivative's top therefore hands the tree builder a copy of the slow view with 0.9 ns more insertion delay, a figure taken from four trial layouts, and timing still reads the view itself. The top's registers are now clocked at 3.29 to 3.59 ns and the partitions' at 3.16 to 3.47 ns at slow (1.37 to 1.57 ns against 1.30 to 1.44 ns at fast), within about 0.2 ns of the partitions' port registers, and the top needs 555 hold buffers. The tree builder's answer to the offset is not monotonic, so after any change to the top's netlist or placement the clock report must be read again. In release 1.2 both levels' trees changed with their clock gates (the partition's view now gives 2.60 ns), and new trials at 0.5 to 0.9 ns gave 0.6 ns. The top's registers are now clocked at 2.51 to 3.58 ns against means of 3.17 to 3.24 ns for the partitions' registers, and the top needs 916 hold buffers (:doc:`../runs/2026-12-26-power-recovery`, Clock balance of the top).
+The derivative's partition view gives a late insertion of 2.54 ns at slow, and with it the tree builder clocked the top's registers about 1 ns ahead of the partitions' (1.97 to 2.26 ns against 3.04 to 3.29 ns). That cost 1,472 hold buffers, most of them on the 796 paths into the partitions. The derivative's top therefore hands the tree builder a copy of the slow view with 0.9 ns more insertion delay, a figure taken from four trial layouts, and timing still reads the view itself. The top's registers are now clocked at 3.29 to 3.59 ns and the partitions' at 3.16 to 3.47 ns at slow (1.37 to 1.57 ns against 1.30 to 1.44 ns at fast), within about 0.2 ns of the partitions' port registers, and the top needs 555 hold buffers. The tree builder's answer to the offset is not monotonic, so after any change to the top's netlist or placement the clock report must be read again. In release 1.2 both levels' trees changed with their clock gates (the partition's view now gives 2.60 ns), and new trials at 0.5 to 0.9 ns gave 0.6 ns (:doc:`../runs/2026-12-26-power-recovery`, Clock balance of the top). In release 1.3 the spare cells moved the partition's tree again (its view now gives 2.04 ns), and trials at 0.5, 0.6 and 0.7 ns gave 0.7 ns, the only one of the three that kept every register on a port path within the sign-off's 0.5 ns of the top's mean arrival. The top's registers are now clocked at 2.10 to 3.07 ns against means of 2.49 to 2.59 ns for the partitions' registers (:doc:`../runs/2026-12-27-spare-cells`, Clock balance of the top).
 
 Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ FLAT_CLOCK_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 # worst setup and hold of each level over its modes and corners, as runs/signoff.csv records them;
 # a flat class below them is marked in the summary
 FLAT_LEVEL_SLACK_eqam := eqam_part {1.005 0.091} eqam_top {2.118 0.086}
-FLAT_LEVEL_SLACK_eqam16 := eqam16_part {0.957 0.080} eqam16_top {2.296 0.094}
+FLAT_LEVEL_SLACK_eqam16 := eqam16_part {0.545 0.065} eqam16_top {2.029 0.097}
 FLAT_LEVEL_SLACK := $(FLAT_LEVEL_SLACK_$(SET))
 
 # inputs that the design never reads, so they end untimed; the same as the top's sign-off allows

@@ -1,34 +1,34 @@
 name,figure,value
 eqam16_part,bench_latency_constant_symbols,9.214
 eqam16_part,bench_rs_cycles_per_symbol,3.0001
-eqam16_part,cell_area_um2,398843
+eqam16_part,cell_area_um2,404471
 eqam16_part,core_area_um2,1.90195e+06
 eqam16_part,die_area_um2,1.90195e+06
 eqam16_part,excepted_endpoints,5382
 eqam16_part,exceptions,6
-eqam16_part,hold_slack_ns,0.079967
+eqam16_part,hold_slack_ns,0.065173
 eqam16_part,max_delays_ns,3.8092
 eqam16_part,period_ns,9.523
-eqam16_part,power_mw,11.7401
-eqam16_part,setup_slack_ns,0.957189
+eqam16_part,power_mw,11.6166
+eqam16_part,setup_slack_ns,0.544721
 eqam16_part,synth_cells,17326
 eqam16_part,timed_endpoints,22541
-eqam16_part,wire_length_um,1.20028e+06
+eqam16_part,wire_length_um,1.19988e+06
 eqam16_top,bench_latency_constant_symbols,9.214
 eqam16_top,bench_rs_cycles_per_symbol,3.0001
-eqam16_top,cell_area_um2,386870
+eqam16_top,cell_area_um2,384693
 eqam16_top,core_area_um2,9.3731e+06
 eqam16_top,die_area_um2,9.3731e+06
 eqam16_top,excepted_endpoints,13229
 eqam16_top,exceptions,11
-eqam16_top,hold_slack_ns,0.093889
+eqam16_top,hold_slack_ns,0.097269
 eqam16_top,max_delays_ns,29.523
 eqam16_top,period_ns,9.523
-eqam16_top,power_mw,57.5755
-eqam16_top,setup_slack_ns,2.29612
-eqam16_top,synth_cells,12621
+eqam16_top,power_mw,56.6217
+eqam16_top,setup_slack_ns,2.02854
+eqam16_top,synth_cells,12665
 eqam16_top,timed_endpoints,25798
-eqam16_top,wire_length_um,1.45888e+06
+eqam16_top,wire_length_um,1.46183e+06
 eqam_part,bench_latency_constant_symbols,9.214
 eqam_part,bench_rs_cycles_per_symbol,3.0004
 eqam_part,cell_area_um2,315245
