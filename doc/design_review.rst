@@ -169,3 +169,43 @@ The plan for release 1.2, which brings the derivative to 12.5 mW a partition and
      - medium
      - Every change for the derivative is its own copy under ``rtl/eqam16/``, its constraints and its layout scripts. Shared RTL, the ``clock_gate`` wrapper, the synthesis script and the common flow scripts do not change. CI compares release 1.0's synthesized netlists with ``runs/release-1.0-netlists.sha256``.
      - ``make check-release-netlists`` in CI, seen to fail on a register renamed in the shared ``top_status``, and ``make check-release`` for release 1.0 in the clean ``make signoff``
+
+Hand-off fidelity, spare cells and fill
+---------------------------------------
+
+The plan for release 1.3 first handed the derivative off filled, with the kit's density rules in each level's sign-off. It was reviewed once by reading the plan, the released scripts and the kit's density deck and fill scripts. Fill was then left to the chip and the constraint rules were rewritten. Its rows are numbered T1 to T5, and the runs are in :doc:`../runs/2026-12-27-handoff-corners` and :doc:`../runs/2026-12-27-spare-cells`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - SRAMs cover 59.7% of the partition and hold no Metal5, so the grid's straps give 106,689 um2 of Metal5 there. The 35% minimum would need 72.9% Metal5 over the rest, against at most 50.4% for the platform's fill pattern. TopMetal1 reaches about 19.8% against 25%, the partition has no TopMetal2, and Activ is estimated at 30.5 to 32% against 35%. The top inherits most of this.
+     - high
+     - Fill and density stay with the chip. The integration notes say that the block is handed off unfilled and that fill over the SRAMs on Metal5 and TopMetal1 is allowed.
+     - no run in release 1.3; the decision is in :doc:`integration` (Fill)
+   * - T2
+     - The router's density fill has no Activ or GatPoly layer and fills TopMetal2 too, against the top's 8 um straps. The kit's fill script fills only inside a seal ring, names its fill cells without the level's name, and turns TopMetal1 and TopMetal2 off only together.
+     - high
+     - As T1.
+     - no run
+   * - T3
+     - The partition's core equals its die, so its fill would reach the outline, closer to the top's wires than the kit's fill spacing (0.42 um, 3 um on TopMetal1).
+     - medium
+     - As T1, and the integration notes give the fill spacing that the chip's fill must keep next to a partition edge.
+     - ``make fill-edge-gap SET=eqam16`` on the top's GDS (closest top wire 0.14 um on Metal2 and Metal4, 1.4 um on TopMetal1); no fill was run
+   * - T4
+     - The port budgets count from the mean clock arrival in the writing session's corner. One SDC per mode, written at slow, kept the slow reference at fast, and the derivative top's hold at fast read 0.0665 ns under it against 0.0994 ns under the project's constraints, inside a tolerance of 0.19 ns.
+     - medium
+     - One written SDC per mode and corner, read back within 5 ps at every level, mode and corner of both builds, each path group included.
+     - ``make handoff`` read-back of release 1.3 (24 pairs), and ``make handoff-sdc-selftest``, which fails on the top timed at fast under its slow-corner SDC
+   * - T5
+     - The constraints are part of each level's synthesis and layout stamps, so a fix to release 1.0's constraints would rebuild release 1.0, while the draft allowed only layout scripts, the writer and sign-off configuration to change.
+     - medium
+     - The derivative's own constraints may change, with its layout rebuilt. A fault in release 1.0's constraints is written down against release 1.0 and left as it is.
+     - the read-back found no fault in either build's constraints; CI's comparison of release 1.0's netlists and ``make check-release`` in the clean ``make signoff``

@@ -3,7 +3,7 @@ Alturas-EQAM integration
 
 The encoder bank goes into the chip as one hard block, ``eqam_top``. It holds the four copies of the partition ``eqam_part`` in one column between a west and an east strip of top-level logic, and it carries its own TopMetal2 supply straps, which are also its supply pins. This page gives what the chip needs to place, feed, clock, reset and test the block. The ports, registers and their rules are in :doc:`interface`, and the floorplan of both levels is in :doc:`floorplan`.
 
-Every figure comes from the runs of release 1.0, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of the release commit, and each table names the check or run that gave it (see `Runs cited`_). The last section gives the sixteen-channel derivative, ``eqam16_top``, at release 1.2, with the figures of release 1.2's runs. A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout.
+Every figure comes from the runs of release 1.0, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of the release commit, and each table names the check or run that gave it (see `Runs cited`_). The hand-off SDC files and their read-back are those of release 1.3, whose writer serves both builds. The last sections give the sixteen-channel derivative, ``eqam16_top``, at release 1.3, with the figures of release 1.3's runs, its spare cells and the fill that the chip must add. A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout.
 
 Views
 -----
@@ -27,10 +27,10 @@ Views
      - the netlist with supply connections and the fill cells, as LVS and power analysis read it
    * - ``LEVEL_CORNER.spef``
      - parasitics at the three extraction corners (the kit's nominal rules, capacitance scaled by 1.12 at slow and 0.88 at fast), with the technology LEF's via resistance
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the constraints of each mode as plain SDC, with the port delays' reference registers and every other reference resolved
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of each mode (``func``, ``shift``) at each corner as plain SDC, with the port delays' reference registers and every other reference resolved
 
-The written SDC of each mode was read back into a fresh timer session on the logical netlist and SPEF at the slow and fast corners, and gave the worst setup and hold slack of the project's own constraints within 2% of the period (``build/handoff/readback.txt``). The SPEF totals lie 1.4% (top) and 3.5% (partition) above the sign-off's own extraction, which uses another extraction engine on the same rules.
+The chip times each corner with that corner's SDC, for example ``eqam_top_func_fast_1p32V_m40C.sdc`` for functional hold at fast. The port budgets count from the mean clock arrival at the level's registers, and a different register lies nearest that mean at each corner, so a file written at one corner does not reproduce another (at fast the derivative top's hold read 0.0665 ns under the slow file against 0.0994 ns under its own). Each written file was read back into a fresh timer session on the logical netlist and the SPEF of its corner, and gave the worst setup and hold slack, the worst slack of each path group and the worst slack from inputs and to outputs of the project's own constraints within 5 ps (``build/handoff/readback.txt``, all three corners and both modes). The SPEF totals lie 1.4% (top) and 3.5% (partition) above the sign-off's own extraction, which uses another extraction engine on the same rules.
 
 Outline and pins
 ----------------
@@ -453,7 +453,7 @@ Runs cited
 Sixteen-channel derivative
 --------------------------
 
-The derivative goes into the chip as ``eqam16_top``, with four copies of ``eqam16_part``. It is integrated the same way as release 1.0: the same clocks, resets, modes, port budgets, supply layers and hand-off files, and the block's own TopMetal2 straps as its supply pins. Its views are in ``build/handoff/eqam16_top`` and ``build/handoff/eqam16_part``, listed in ``build/handoff/MANIFEST_eqam16.sha256``, with the SDC read-back in ``build/handoff/readback_eqam16.txt``. Every figure below is from ``make signoff``, ``make handoff`` and ``make release SET=eqam16`` on a clean checkout of release 1.2's commit (see :doc:`the release record <../runs/2026-12-26-release-1.2>` and :doc:`the power record <../runs/2026-12-26-power-recovery>`). Release 1.2 changes nothing at the block's pins or in its outline, supply or hand-off files against release 1.1. It adds clock gates on registers that hold (:doc:`spec`, Clock gating), which lower the power and move the clock insertion of both levels.
+The derivative goes into the chip as ``eqam16_top``, with four copies of ``eqam16_part``. It is integrated the same way as release 1.0: the same clocks, resets, modes, port budgets, supply layers and hand-off files, and the block's own TopMetal2 straps as its supply pins. Its views are in ``build/handoff/eqam16_top`` and ``build/handoff/eqam16_part``, listed in ``build/handoff/MANIFEST_eqam16.sha256``, with the SDC read-back in ``build/handoff/readback_eqam16.txt``. Every figure below is from ``make signoff``, ``make handoff`` and ``make release SET=eqam16`` on a clean checkout of release 1.3's commit (see :doc:`the release record <../runs/2026-12-27-release-1.3>` and :doc:`the spare cell record <../runs/2026-12-27-spare-cells>`). Release 1.3 changes nothing at the block's pins or in its outline or supply against release 1.2. It adds spare cells to both levels (`Spare cells and metal-only fixes`_) and hands off one SDC for each mode and corner. Release 1.2 added clock gates on registers that hold (:doc:`spec`, Clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -483,17 +483,17 @@ The partitions stand unrotated at x = 347.52 um, ``u_part0`` at y = 3,015.72 um 
      - ``eqam16_part``
      - ``eqam16_top``
    * - static drop, worst rail
-     - 0.024%, fed at the 884 VDD and 816 VSS points where the top's straps meet ``u_part3``
-     - 0.038%, fed along its TopMetal2 straps
+     - 0.027%, fed at the 884 VDD and 816 VSS points where the top's straps meet ``u_part3``
+     - 0.052%, fed along its TopMetal2 straps
    * - power on the workload (typical corner)
-     - 11.74 mW (13.88 mW in release 1.1)
-     - 57.58 mW, each partition copy counted with its own run's power, 10.62 mW in the top's own cells (77.66 and 22.13 mW in release 1.1)
+     - 11.62 mW (11.74 mW in release 1.2, 13.88 mW in release 1.1)
+     - 56.62 mW, each partition copy counted with its own run's power, 10.15 mW in the top's own cells (57.58 and 10.62 mW in release 1.2)
    * - ``core_clk`` insertion to the registers, slow corner
-     - late clock tree path of the view 2.60 ns, SRAM clocks 0.813 ns ahead of the registers' mean
-     - top's registers 2.51 to 3.58 ns (mean 2.93), partitions' registers means 3.17 to 3.24 ns, from the top's pin (``make clock-report SET=eqam16``)
+     - late clock tree path of the view 2.04 ns, SRAM clocks 0.853 ns ahead of the registers' mean
+     - top's registers 2.10 to 3.07 ns (mean 2.42), partitions' registers means 2.49 to 2.59 ns, from the top's pin (``make clock-report SET=eqam16``)
    * - clock pins, worst transition at slow against 0.25 ns
-     - 0.210 ns
-     - 0.232 ns (``core_clk``), 0.226 ns (``hclk``)
+     - 0.189 ns
+     - 0.245 ns (``core_clk``), 0.195 ns (``hclk``)
    * - clock gates
      - 49 (read data, configuration and the units' channel state)
      - 105 (counters, shadows, load payload, AHB channel registers)
@@ -501,4 +501,28 @@ The partitions stand unrotated at x = 347.52 um, ``u_part0`` at y = 3,015.72 um 
      - four of 944 flops
      - the partitions' 16 on bits 0 to 15, four of the top's own on ``core_clk`` (794 to 795 flops) on bits 16 to 19 and one on ``hclk`` (746) on bit 20
 
-The top's registers are clocked on average about 0.25 ns ahead of the partitions' registers at slow, and spread over about 1 ns because the gated counters and shadows hang below their gates. Flat timing covers every path between the levels: its worst hold from the top into a partition is +0.117 ns and back +0.358 ns, both at the fast corner. With ``scan_en`` high every clock gate is open, so in a shift the gated registers shift like the others, and a chip test that raises ``scan_en`` outside a shift changes the counters and configuration registers (:doc:`interface`, ``scan_en``). ``BIST_RESULT`` flags banks 0 to 3 of partition p in bits 5p to 5p+3 and its context SRAM in bit 5p+4. The bench's two stuck-bit runs read 0x8007BDEF with a bit stuck in every bank and 0x80084210 with a bit stuck in every context SRAM, so each of the 20 flags has been seen set.
+The top's registers are clocked on average about 0.1 ns ahead of the partitions' registers at slow, and spread over about 1 ns because the gated counters and shadows hang below their gates. Flat timing covers every path between the levels: its worst hold from the top into a partition is +0.155 ns and back +0.267 ns, both at the fast corner. With ``scan_en`` high every clock gate is open, so in a shift the gated registers shift like the others, and a chip test that raises ``scan_en`` outside a shift changes the counters and configuration registers (:doc:`interface`, ``scan_en``). ``BIST_RESULT`` flags banks 0 to 3 of partition p in bits 5p to 5p+3 and its context SRAM in bit 5p+4. The bench's two stuck-bit runs read 0x8007BDEF with a bit stuck in every bank and 0x80084210 with a bit stuck in every context SRAM, so each of the 20 flags has been seen set.
+
+Spare cells and metal-only fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 each ``eqam16_part`` holds 16 groups of spare cells and ``eqam16_top`` 12 more in its strips, 160 and 120 spare cells in all, named ``spare_NN_ROLE`` (for example ``spare_07_xor`` or ``u_part2/spare_07_xor``). Each group has two inverters, two NAND2, a NOR2, an AND-OR (``sg13g2_a21o_2``), an XOR, a multiplexer, a ``sg13g2_buf_8`` and one scan flop with asynchronous reset, with three ``sg13g2_tielo`` and one ``sg13g2_tiehi`` of its own (:doc:`floorplan`, Spare cells of the derivative, gives the grid). Every spare input is tied, every spare output is unconnected, and the spare flop has its clock tied low and its reset tied high, so the spare cells only leak. No spare flop is on a scan chain.
+
+A logic fix after tape-out is made on the released database of the level that needs it. We synthesize the changed RTL, compare the changed registers' fan-in cones with the released netlist, and map the difference onto spare cells of the nearest groups. In a timing session on the final database with the sign-off parasitics of each corner, each spare input that the fix uses is disconnected from its tie and joined to its new net, and the functional pins that change are reconnected. The wires of every net whose pins changed are destroyed, and the router routes them again from an incremental global route. A spare flop that the fix uses gets its clock from the nearest leaf buffer of ``core_clk`` and its reset from the level's reset tree, and loses its ties. The GDS is then written and the level goes through the whole sign-off again, and the top with it when the fix is in the partition.
+
+No cell is added, removed, resized or moved, so the base layers (Activ, GatPoly, Cont, the implants and the wells) stay as released. In the partition a fix may change Metal1 to Metal5 and Via1 to Via4, its signal layers. At the top it may change Metal1 to TopMetal1 and Via1 to TopVia1, away from the supply straps. TopMetal2 never changes, nor TopMetal1 in the partition, which carries its supply pins. The sign-off run of the fix holds this with a ``[frozen]`` table against the released database:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "RELEASED/eqam16_part/6_final.odb"
+   keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+   layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+   reason = "metal-only fix on spare cells"
+
+At the top ``layers`` holds only TopVia2 and TopMetal2. A fix that uses a spare flop adds a sink to the clock tree, so that flop is named under ``except`` with the fix's reason.
+
+Fill
+~~~~
+
+The block is handed off unfilled at both levels, as in every release. Fill and the kit's density rules stay with the chip, because the SRAMs cover about 60% of each partition and hold no Metal5 of their own, the partition has no TopMetal2, and a block-level density check could only pass with fill of its own over the SRAMs and next to the top's straps. The chip's fill may cover the SRAMs on Metal5 and TopMetal1. Next to a partition edge the top's own wires come within 0.14 um of the partition's outline on Metal2 and Metal4, 0.16 um on Metal1 and 1.4 um on TopMetal1, and on Metal3 and Metal5 they end on the partition's pins (``make fill-edge-gap SET=eqam16`` on release 1.3's top GDS). Fill on either side of the edge must therefore keep the kit's fill spacing from those wires: 0.42 um on Metal1 to Metal5 (M1Fil.c to M5Fil.c) and 3 um on TopMetal1 and TopMetal2 (TM1Fil.c, TM2Fil.c).

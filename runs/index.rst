@@ -179,3 +179,21 @@ One row for each run that decided something. Slack is the worst over the corners
      - 0 / 0
      - 0 / 0
      - 398,843 / 386,870
+   * - :doc:`2026-12-27-handoff-corners`
+     - all four levels
+     - hand-off SDC written at each corner and read back at 5 ps on release 1.2's build: 24 pairs 0.0000 ns apart (top hold at fast 0.0665 ns under the old slow-corner SDC)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`2026-12-27-spare-cells`
+     - eqam16 part / top
+     - spare cells in both levels and the top rebalanced (view offset 0.7 ns from trials at 0.5, 0.6 and 0.7 ns); whole sign-off of both levels recorded, SIGNOFF PASS
+     - +0.545 / +2.029
+     - 0 / 0
+     - +0.065 / +0.097
+     - 0 / 0
+     - 0 / 0
+     - 404,471 / 384,693
