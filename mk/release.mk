@@ -39,3 +39,25 @@ check-release-netlists: $(BUILD)/eqam_part/synth/eqam_part.v $(BUILD)/eqam_top/s
 	@$(call compare_release,$(RELEASE_NETLISTS),$(BUILD)) \
 	    || { echo "check-release-netlists: a synthesized netlist of release 1.0 differs from $(RELEASE_NETLISTS)" >&2; exit 1; }
 	@echo "check-release-netlists: both synthesized netlists are byte-identical to release 1.0's"
+
+# Release 1.0's function groups read the RTL as text and the testbench, which its netlists do not
+# show, so CI leaves these groups out only while both the netlists and these inputs equal their
+# records. The record is written only after the groups have passed on the inputs that it lists.
+.PHONY: check-release-function-inputs release-function-record
+RELEASE_FUNCTION_RECORD := runs/release-1.0-function-inputs.txt
+RELEASE_FUNCTION_CONFIGS := signoff/eqam_top.toml signoff/eqam_part.toml
+RELEASE_TOP_GROUPS := lock,design,bench,coverage,mutants
+RELEASE_PART_GROUPS := lock,design,bench
+RELEASE_FUNCTION_CHECK := $(BUILD)/checks/release_function
+
+check-release-function-inputs:
+	$(PYTHON) scripts/function_inputs.py --check $(RELEASE_FUNCTION_RECORD) $(RELEASE_FUNCTION_CONFIGS)
+
+release-function-record:
+	@mkdir -p $(RELEASE_FUNCTION_CHECK)
+	$(PYTHON) scripts/function_inputs.py $(RELEASE_FUNCTION_CONFIGS) > $(RELEASE_FUNCTION_CHECK)/inputs.txt
+	signoff run signoff/eqam_top.toml --only $(RELEASE_TOP_GROUPS) -j $(SIGNOFF_JOBS)
+	signoff run signoff/eqam_part.toml --only $(RELEASE_PART_GROUPS) -j $(SIGNOFF_JOBS)
+	$(PYTHON) scripts/function_inputs.py --check $(RELEASE_FUNCTION_CHECK)/inputs.txt $(RELEASE_FUNCTION_CONFIGS)
+	{ echo "# Release 1.0's function groups ($(RELEASE_TOP_GROUPS) of eqam_top, $(RELEASE_PART_GROUPS) of eqam_part) passed on these tools and files; written by make release-function-record"; \
+	  cat $(RELEASE_FUNCTION_CHECK)/inputs.txt; } > $(RELEASE_FUNCTION_RECORD)
