@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks in two lanes: function (model, bench, sign-off groups) and layout (synthesis to placement)
+# Landing checks in parallel lanes, the derivative top's function groups first
 set -u
 cd "$(dirname "$0")/.."
 
@@ -21,33 +21,30 @@ run_step() {
     fi
 }
 
-# release 1.0
-function_lane() {
-    run_step model make model-test
-    run_step signoff_top_function signoff run signoff/eqam_top.toml --only lock,design,bench,coverage,mutants
-    run_step signoff_part_function signoff run signoff/eqam_part.toml --only lock,design,bench
+skip_step() {
+    local name=$1
+    shift
+    echo "skip $*" >"$logs/$name.status"
+    echo "step $name: skipped, $*"
 }
 
-layout_lane() {
-    run_step synth_part make synth-part
-    run_step outline_selftest make check-outline-selftest-part
-    run_step place_part make ci-place-part
-    run_step equiv_part make equiv-part-placed
-    run_step early_part make early-part
-    run_step floorplan_check make check-floorplan-part
-    run_step scan_shift_part make scan-shift-part
-    run_step xcheck make xcheck
-    run_step synth_top make synth-top
-    run_step release_netlists make check-release-netlists
-    run_step early_top make early-top
-    run_step withdrawn make check-withdrawn
-    run_step tm2_selftest make check-tm2-selftest
-}
+# cores of each sign-off run
+# The sign-off command takes every core by default, and four of its runs side by side left the
+# derivative top's mutants waiting on the others. Its function groups are the longest chain, so
+# they get two thirds of the cores and the other runs share the rest with the layout lanes.
+cores=$(nproc)
+top_jobs=$((cores * 2 / 3))
+part_jobs=$((cores / 5 > 2 ? cores / 5 : 2))
+release_jobs=$((cores / 3 > 2 ? cores / 3 : 2))
 
 # sixteen-channel derivative
-derivative_function_lane() {
-    run_step eqam16_signoff_top_function signoff run signoff/eqam16_top.toml --only lock,design,bench,coverage,mutants
-    run_step eqam16_signoff_part_function signoff run signoff/eqam16_part.toml --only lock,design,bench
+derivative_top_lane() {
+    run_step eqam16_signoff_top_function signoff run signoff/eqam16_top.toml --only lock,design,bench,coverage,mutants -j "$top_jobs"
+}
+
+derivative_part_lane() {
+    run_step model make model-test
+    run_step eqam16_signoff_part_function signoff run signoff/eqam16_part.toml --only lock,design,bench -j "$part_jobs"
 }
 
 derivative_layout_lane() {
@@ -63,17 +60,70 @@ derivative_layout_lane() {
     run_step eqam16_early_top make early-top SET=eqam16
 }
 
+# release 1.0
+release_layout_lane() {
+    run_step synth_part make synth-part
+    run_step outline_selftest make check-outline-selftest-part
+    run_step place_part make ci-place-part
+    run_step equiv_part make equiv-part-placed
+    run_step early_part make early-part
+    run_step floorplan_check make check-floorplan-part
+    run_step scan_shift_part make scan-shift-part
+    run_step xcheck make xcheck
+    run_step synth_top make synth-top
+    run_step release_netlists make check-release-netlists
+    run_step early_top make early-top
+    run_step tm2_selftest make check-tm2-selftest
+}
+
+release_function_lane() {
+    run_step signoff_top_function signoff run signoff/eqam_top.toml --only lock,design,bench,coverage,mutants -j "$release_jobs" &
+    local top=$!
+    run_step signoff_part_function signoff run signoff/eqam_part.toml --only lock,design,bench -j "$part_jobs"
+    wait "$top"
+}
+
+# Release 1.0's long groups are left out only while its netlists and the files and tools that
+# the groups read equal their records. Lock and design still run, because they read the lock
+# folder and the specification, which the record leaves out.
+release_function_recorded() {
+    local reason="release 1.0's synthesized netlists and function inputs equal runs/release-1.0-netlists.sha256 and runs/release-1.0-function-inputs.txt"
+    skip_step signoff_top_function "$reason"
+    skip_step signoff_part_function "$reason"
+    run_step signoff_top_design signoff run signoff/eqam_top.toml --only lock,design -j "$part_jobs"
+    run_step signoff_part_design signoff run signoff/eqam_part.toml --only lock,design -j "$part_jobs"
+}
+
 # The library set is written once before the lanes, which would otherwise write it side by side.
 run_step tech make tech
 
-pids=()
-for lane in function_lane layout_lane derivative_function_lane derivative_layout_lane; do
-    $lane &
-    pids+=($!)
-done
-wait "${pids[@]}"
+echo "cores $cores: sign-off runs of the derivative top with -j $top_jobs, of other levels with -j $part_jobs (release 1.0's top $release_jobs)"
+derivative_top_lane &
+derivative_part_lane &
+derivative_layout_lane &
+release_layout_lane &
+release_layout=$!
+
+if make check-release-function-inputs >"$logs/release_function_inputs.log" 2>&1; then
+    wait "$release_layout"
+    if grep -q '^pass' "$logs/release_netlists.status" 2>/dev/null; then
+        release_function_recorded
+    else
+        echo "release 1.0's netlists differ from their record, so its function groups run"
+        release_function_lane
+    fi
+else
+    echo "release 1.0's function inputs differ from their record, so its function groups run:"
+    sed 's/^/    /' "$logs/release_function_inputs.log"
+    release_function_lane &
+fi
+wait
+
+# The withdrawn macro is looked for once every lane has written its part of the build.
+run_step withdrawn make check-withdrawn
 
 passed=$(grep -l '^pass' "$logs"/*.status 2>/dev/null | wc -l)
 failed=$(grep -l '^fail' "$logs"/*.status 2>/dev/null | wc -l)
-echo "$passed passed, $failed failed"
+skipped=$(grep -l '^skip' "$logs"/*.status 2>/dev/null | wc -l)
+echo "$passed passed, $failed failed, $skipped skipped"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
