@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks in parallel lanes, the derivative top's function groups first
+# Landing checks in parallel lanes, the derivative top's mutants first
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,21 +30,17 @@ skip_step() {
 
 # cores of each sign-off run
 # The sign-off command takes every core by default, and four of its runs side by side left the
-# derivative top's mutants waiting on the others. Its function groups are the longest chain, so
-# they get two thirds of the cores and the other runs share the rest with the layout lanes.
+# derivative top's mutants waiting on the others. Those mutants are the longest chain, so they start
+# first in a run of their own with two thirds of the cores. The top's bench and coverage, and every
+# other level's groups, follow the layout lanes and share the rest.
 cores=$(nproc)
 top_jobs=$((cores * 2 / 3))
-part_jobs=$((cores / 5 > 2 ? cores / 5 : 2))
-release_jobs=$((cores / 3 > 2 ? cores / 3 : 2))
+side_jobs=$(((cores - top_jobs + 1) / 2))
+release_jobs=$((cores / 3))
 
 # sixteen-channel derivative
-derivative_top_lane() {
-    run_step eqam16_signoff_top_function signoff run signoff/eqam16_top.toml --only lock,design,bench,coverage,mutants -j "$top_jobs"
-}
-
-derivative_part_lane() {
-    run_step model make model-test
-    run_step eqam16_signoff_part_function signoff run signoff/eqam16_part.toml --only lock,design,bench -j "$part_jobs"
+derivative_mutants_lane() {
+    run_step eqam16_signoff_top_mutants signoff run signoff/eqam16_top.toml --only lock,design,mutants -j "$top_jobs"
 }
 
 derivative_layout_lane() {
@@ -58,10 +54,11 @@ derivative_layout_lane() {
     run_step eqam16_xcheck make xcheck SET=eqam16
     run_step eqam16_synth_top make synth-top SET=eqam16
     run_step eqam16_early_top make early-top SET=eqam16
+    run_step eqam16_signoff_top_bench signoff run signoff/eqam16_top.toml --only bench,coverage --out build/signoff/eqam16_top.bench -j "$side_jobs"
 }
 
-# release 1.0
-release_layout_lane() {
+# release 1.0, then the derivative partition's groups
+release_lane() {
     run_step synth_part make synth-part
     run_step outline_selftest make check-outline-selftest-part
     run_step place_part make ci-place-part
@@ -74,47 +71,54 @@ release_layout_lane() {
     run_step release_netlists make check-release-netlists
     run_step early_top make early-top
     run_step tm2_selftest make check-tm2-selftest
+    if [ "$release_inputs" = recorded ]; then
+        if grep -q '^pass' "$logs/release_netlists.status"; then
+            release_function_recorded
+        else
+            echo "release 1.0's netlists differ from their record, so its function groups run"
+            release_function_lane &
+        fi
+    fi
+    run_step model make model-test
+    run_step eqam16_signoff_part_function signoff run signoff/eqam16_part.toml --only lock,design,bench -j "$side_jobs"
+    wait
 }
 
 release_function_lane() {
     run_step signoff_top_function signoff run signoff/eqam_top.toml --only lock,design,bench,coverage,mutants -j "$release_jobs" &
     local top=$!
-    run_step signoff_part_function signoff run signoff/eqam_part.toml --only lock,design,bench -j "$part_jobs"
+    run_step signoff_part_function signoff run signoff/eqam_part.toml --only lock,design,bench -j "$side_jobs"
     wait "$top"
 }
 
 # Release 1.0's long groups are left out only while its netlists and the files and tools that
-# the groups read equal their records. Lock and design still run, because they read the lock
+# the groups read equal their records. Lock and design still run, because they also read the lock
 # folder and the specification, which the record leaves out.
 release_function_recorded() {
     local reason="release 1.0's synthesized netlists and function inputs equal runs/release-1.0-netlists.sha256 and runs/release-1.0-function-inputs.txt"
     skip_step signoff_top_function "$reason"
     skip_step signoff_part_function "$reason"
-    run_step signoff_top_design signoff run signoff/eqam_top.toml --only lock,design -j "$part_jobs"
-    run_step signoff_part_design signoff run signoff/eqam_part.toml --only lock,design -j "$part_jobs"
+    run_step signoff_top_design signoff run signoff/eqam_top.toml --only lock,design -j "$side_jobs"
+    run_step signoff_part_design signoff run signoff/eqam_part.toml --only lock,design -j "$side_jobs"
 }
 
 # The library set is written once before the lanes, which would otherwise write it side by side.
 run_step tech make tech
 
-echo "cores $cores: sign-off runs of the derivative top with -j $top_jobs, of other levels with -j $part_jobs (release 1.0's top $release_jobs)"
-derivative_top_lane &
-derivative_part_lane &
-derivative_layout_lane &
-release_layout_lane &
-release_layout=$!
-
+# release 1.0's function inputs
 if make check-release-function-inputs >"$logs/release_function_inputs.log" 2>&1; then
-    wait "$release_layout"
-    if grep -q '^pass' "$logs/release_netlists.status" 2>/dev/null; then
-        release_function_recorded
-    else
-        echo "release 1.0's netlists differ from their record, so its function groups run"
-        release_function_lane
-    fi
+    release_inputs=recorded
 else
+    release_inputs=changed
     echo "release 1.0's function inputs differ from their record, so its function groups run:"
     sed 's/^/    /' "$logs/release_function_inputs.log"
+fi
+
+echo "cores $cores: derivative top's mutants with -j $top_jobs, other sign-off runs with -j $side_jobs"
+derivative_mutants_lane &
+derivative_layout_lane &
+release_lane &
+if [ "$release_inputs" = changed ]; then
     release_function_lane &
 fi
 wait
