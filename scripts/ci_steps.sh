@@ -28,14 +28,14 @@ skip_step() {
     echo "step $name: skipped, $*"
 }
 
-# cores of each sign-off run
-# The sign-off command takes every core by default, and four of its runs side by side left the
-# derivative top's mutants waiting on the others. Those mutants are the longest chain, so they start
-# first in a run of their own with two thirds of the cores. The top's bench and coverage, and every
-# other level's groups, follow the layout lanes and share the rest.
+# sign-off jobs
+# The derivative top's mutants are the longest chain, so they start first in a sign-off run of their
+# own. That run gets a third more jobs than cores, because its pool of mutant slots is as wide as -j
+# and a redrawn mutant holds its slot for minutes, while each mutant's runs are limited in processor
+# time and not in wall time. The other runs follow the layout steps with the four jobs a bench compile uses.
 cores=$(nproc)
-top_jobs=$((cores * 2 / 3))
-side_jobs=$(((cores - top_jobs + 1) / 2))
+top_jobs=$((cores * 4 / 3))
+side_jobs=4
 release_jobs=$((cores / 3))
 
 # sixteen-channel derivative
