@@ -111,7 +111,7 @@ if make check-release-function-inputs >"$logs/release_function_inputs.log" 2>&1;
 else
     release_inputs=changed
     echo "release 1.0's function inputs differ from their record, so its function groups run:"
-    sed 's/^/    /' "$logs/release_function_inputs.log"
+    sed -n 's/^function_inputs: /    /p' "$logs/release_function_inputs.log"
 fi
 
 echo "cores $cores: derivative top's mutants with -j $top_jobs, other sign-off runs with -j $side_jobs"
