@@ -179,3 +179,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - 0 / 0
      - 0 / 0
      - 398,843 / 386,870
+   * - :doc:`2026-12-27-ci-time`
+     - part / top, both builds
+     - ``make ci`` on clean clones, release 1.0's long function groups left out while its netlists and function inputs equal their records, the derivative top's mutants first (1,923 s before, 1,295 s after)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
