@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks in two lanes: function (model, bench, sign-off groups) and layout (synthesis to placement)
+# Landing checks in parallel lanes, the derivative top's mutants first
 set -u
 cd "$(dirname "$0")/.."
 
@@ -21,33 +21,26 @@ run_step() {
     fi
 }
 
-# release 1.0
-function_lane() {
-    run_step model make model-test
-    run_step signoff_top_function signoff run signoff/eqam_top.toml --only lock,design,bench,coverage,mutants
-    run_step signoff_part_function signoff run signoff/eqam_part.toml --only lock,design,bench
+skip_step() {
+    local name=$1
+    shift
+    echo "skip $*" >"$logs/$name.status"
+    echo "step $name: skipped, $*"
 }
 
-layout_lane() {
-    run_step synth_part make synth-part
-    run_step outline_selftest make check-outline-selftest-part
-    run_step place_part make ci-place-part
-    run_step equiv_part make equiv-part-placed
-    run_step early_part make early-part
-    run_step floorplan_check make check-floorplan-part
-    run_step scan_shift_part make scan-shift-part
-    run_step xcheck make xcheck
-    run_step synth_top make synth-top
-    run_step release_netlists make check-release-netlists
-    run_step early_top make early-top
-    run_step withdrawn make check-withdrawn
-    run_step tm2_selftest make check-tm2-selftest
-}
+# sign-off jobs
+# The derivative top's mutants are the longest chain, so they start first in a sign-off run of their
+# own. That run gets a third more jobs than cores, because its pool of mutant slots is as wide as -j
+# and a redrawn mutant holds its slot for minutes, while each mutant's runs are limited in processor
+# time and not in wall time. The other runs follow the layout steps with the four jobs a bench compile uses.
+cores=$(nproc)
+top_jobs=$((cores * 4 / 3))
+side_jobs=4
+release_jobs=$((cores / 3))
 
 # sixteen-channel derivative
-derivative_function_lane() {
-    run_step eqam16_signoff_top_function signoff run signoff/eqam16_top.toml --only lock,design,bench,coverage,mutants
-    run_step eqam16_signoff_part_function signoff run signoff/eqam16_part.toml --only lock,design,bench
+derivative_mutants_lane() {
+    run_step eqam16_signoff_top_mutants signoff run signoff/eqam16_top.toml --only lock,design,mutants -j "$top_jobs"
 }
 
 derivative_layout_lane() {
@@ -61,19 +54,80 @@ derivative_layout_lane() {
     run_step eqam16_xcheck make xcheck SET=eqam16
     run_step eqam16_synth_top make synth-top SET=eqam16
     run_step eqam16_early_top make early-top SET=eqam16
+    run_step eqam16_signoff_top_bench signoff run signoff/eqam16_top.toml --only bench,coverage --out build/signoff/eqam16_top.bench -j "$side_jobs"
+}
+
+# release 1.0, then the derivative partition's groups
+release_lane() {
+    run_step synth_part make synth-part
+    run_step outline_selftest make check-outline-selftest-part
+    run_step place_part make ci-place-part
+    run_step equiv_part make equiv-part-placed
+    run_step early_part make early-part
+    run_step floorplan_check make check-floorplan-part
+    run_step scan_shift_part make scan-shift-part
+    run_step xcheck make xcheck
+    run_step synth_top make synth-top
+    run_step release_netlists make check-release-netlists
+    run_step early_top make early-top
+    run_step tm2_selftest make check-tm2-selftest
+    if [ "$release_inputs" = recorded ]; then
+        if grep -q '^pass' "$logs/release_netlists.status"; then
+            release_function_recorded
+        else
+            echo "release 1.0's netlists differ from their record, so its function groups run"
+            release_function_lane &
+        fi
+    fi
+    run_step model make model-test
+    run_step eqam16_signoff_part_function signoff run signoff/eqam16_part.toml --only lock,design,bench -j "$side_jobs"
+    wait
+}
+
+release_function_lane() {
+    run_step signoff_top_function signoff run signoff/eqam_top.toml --only lock,design,bench,coverage,mutants -j "$release_jobs" &
+    local top=$!
+    run_step signoff_part_function signoff run signoff/eqam_part.toml --only lock,design,bench -j "$side_jobs"
+    wait "$top"
+}
+
+# Release 1.0's long groups are left out only while its netlists and the files and tools that
+# the groups read equal their records. Lock and design still run, because they also read the lock
+# folder and the specification, which the record leaves out.
+release_function_recorded() {
+    local reason="release 1.0's synthesized netlists and function inputs equal runs/release-1.0-netlists.sha256 and runs/release-1.0-function-inputs.txt"
+    skip_step signoff_top_function "$reason"
+    skip_step signoff_part_function "$reason"
+    run_step signoff_top_design signoff run signoff/eqam_top.toml --only lock,design -j "$side_jobs"
+    run_step signoff_part_design signoff run signoff/eqam_part.toml --only lock,design -j "$side_jobs"
 }
 
 # The library set is written once before the lanes, which would otherwise write it side by side.
 run_step tech make tech
 
-pids=()
-for lane in function_lane layout_lane derivative_function_lane derivative_layout_lane; do
-    $lane &
-    pids+=($!)
-done
-wait "${pids[@]}"
+# release 1.0's function inputs
+if make check-release-function-inputs >"$logs/release_function_inputs.log" 2>&1; then
+    release_inputs=recorded
+else
+    release_inputs=changed
+    echo "release 1.0's function inputs differ from their record, so its function groups run:"
+    sed -n 's/^function_inputs: /    /p' "$logs/release_function_inputs.log"
+fi
+
+echo "cores $cores: derivative top's mutants with -j $top_jobs, other sign-off runs with -j $side_jobs"
+derivative_mutants_lane &
+derivative_layout_lane &
+release_lane &
+if [ "$release_inputs" = changed ]; then
+    release_function_lane &
+fi
+wait
+
+# The withdrawn macro is looked for once every lane has written its part of the build.
+run_step withdrawn make check-withdrawn
 
 passed=$(grep -l '^pass' "$logs"/*.status 2>/dev/null | wc -l)
 failed=$(grep -l '^fail' "$logs"/*.status 2>/dev/null | wc -l)
-echo "$passed passed, $failed failed"
+skipped=$(grep -l '^skip' "$logs"/*.status 2>/dev/null | wc -l)
+echo "$passed passed, $failed failed, $skipped skipped"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
