@@ -45,7 +45,7 @@ Release 1.0's bench, coverage and mutants of the top and bench of the partition 
 
 The derivative top's groups are split into two sign-off runs. Its mutants are the longest chain, so lock, design and mutants start first in a run of their own, and bench and coverage follow the derivative's layout steps with ``--out build/signoff/eqam16_top.bench``. Every check runs once, as before. The derivative partition's groups and the model tests follow release 1.0's layout steps, and the withdrawn-macro check runs once every lane has ended, where it used to scan the build while other lanes were still writing it.
 
-The mutants' run has ``-j 20`` on 15 cores and the other sign-off runs ``-j 4``, the width of a bench compile. The mutants' run needs the wider pool because the sign-off command judges its 50 mutant slots in a pool as wide as ``-j``, and a slot whose mutant proves equivalent or is set aside draws another and holds its place for minutes. With ten places the control draw's slots started 200 to 280 s into the judging, and its longest slot (an equivalent, one set aside and a survivor) ended last. With twenty they started within 75 s. The mutants' runs and proofs are limited in processor time, so the wider pool cannot make a mutant look hung.
+The mutants' run has ``-j 20`` on 15 cores and the other sign-off runs ``-j 4``, the width of a bench compile. The mutants' run needs the wider pool because the sign-off command judges its 50 mutant slots in a pool as wide as ``-j``, and a slot whose mutant proves equivalent or is set aside draws another and holds its place for minutes. With ten places the control draw's slots started 200 to 280 s into the judging, and its longest slot (an equivalent, one set aside and a survivor) ended last. With twenty they started within 75 s. The mutants' runs and proofs are limited in processor time, so the wider pool cannot make a mutant look hung. The landing version gives the mutants' run as many jobs as the machine has cores (15) rather than asking for more.
 
 Lanes now
 ---------
@@ -56,9 +56,9 @@ Lanes now
    * - Lane
      - Steps in order
    * - derivative top's mutants
-     - ``eqam16_top`` lock, design, mutants (``-j 20``)
+     - ``eqam16_top`` lock, design, mutants (``-j`` the number of cores, 15)
    * - derivative layout
-     - synthesis to placement, equivalence, early sign-off of both levels, floorplan, scan shift and four-state checks, then ``eqam16_top`` bench and coverage (``-j 4``)
+     - synthesis to placement, equivalence, early sign-off of both levels, floorplan, scan shift and four-state checks with the spare cell self-tests, then ``eqam16_top`` bench and coverage (``-j 4``)
    * - release 1.0
      - the same layout steps, the netlist comparison and the TopMetal2 self-test, then release 1.0's function groups as above, the model tests and ``eqam16_part`` lock, design, bench (``-j 4``)
 

@@ -30,11 +30,11 @@ skip_step() {
 
 # sign-off jobs
 # The derivative top's mutants are the longest chain, so they start first in a sign-off run of their
-# own. That run gets a third more jobs than cores, because its pool of mutant slots is as wide as -j
-# and a redrawn mutant holds its slot for minutes, while each mutant's runs are limited in processor
-# time and not in wall time. The other runs follow the layout steps with the four jobs a bench compile uses.
+# own with as many jobs as cores, since its pool of mutant slots is as wide as -j and a redrawn mutant
+# holds its slot for minutes. The other runs follow the layout steps with the four jobs a bench
+# compile uses.
 cores=$(nproc)
-top_jobs=$((cores * 4 / 3))
+top_jobs=$cores
 side_jobs=4
 release_jobs=$((cores / 3))
 
@@ -50,7 +50,9 @@ derivative_layout_lane() {
     run_step eqam16_equiv_part make equiv-part-placed SET=eqam16
     run_step eqam16_early_part make early-part SET=eqam16
     run_step eqam16_floorplan_check make check-floorplan-part SET=eqam16
+    run_step eqam16_spares_selftest make check-floorplan-spares-selftest SET=eqam16
     run_step eqam16_scan_shift_part make scan-shift-part SET=eqam16
+    run_step eqam16_scan_spares_selftest make scan-shift-spares-selftest SET=eqam16
     run_step eqam16_xcheck make xcheck SET=eqam16
     run_step eqam16_synth_top make synth-top SET=eqam16
     run_step eqam16_early_top make early-top SET=eqam16
