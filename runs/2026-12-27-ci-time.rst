@@ -149,3 +149,16 @@ The run with a comment added to ``rtl/top_status.sv`` (a local commit on 5fd6c05
 Release 1.0's groups then ran beside the derivative's from the start, the top's in 1,265 s with ``-j 5`` and the partition's in 363 s, and all 30 steps passed in 1,274 s. The other users' load fell during that run, so it was no slower than the run without those groups. On a busy machine the records save the load of release 1.0's groups, 1,533 s in the run on 1214253.
 
 The path in which release 1.0's netlists differ and its function groups run after its layout lane was not timed. It uses the same commands as the path with changed inputs.
+
+The landing run
+---------------
+
+The landing version (commit d5711c8) gives the mutants' run ``-j 15`` and runs the two spare cell self-tests in the derivative's layout lane. On a clean clone with an empty home, beside the clean ``make signoff`` of the release commit with 12 sign-off jobs, it passed in 1,281 s::
+
+    step eqam16_signoff_part_function: pass (348 s)
+    step eqam16_signoff_top_bench: pass (876 s)
+    step eqam16_signoff_top_mutants: pass (1273 s)
+    step withdrawn: pass (2 s)
+    32 passed, 0 failed, 2 skipped
+
+The two skipped steps are release 1.0's long function groups, left out because its netlists and function inputs equalled their records. The derivative top's mutants remain the longest chain, so CI stays about 80 s over the 20-minute aim on a busy machine.
