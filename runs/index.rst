@@ -206,3 +206,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - n/a
      - n/a
      - n/a
+   * - :doc:`2026-12-27-release-1.3`
+     - eqam16 part / top
+     - release 1.3: ``make signoff`` of all four levels, ``make handoff`` and ``make release SET=eqam16`` from a clean checkout of a9e25c9, SIGNOFF PASS at every level and at the release bars, read-back within 5 ps everywhere
+     - +0.545 / +2.029
+     - 0 / 0
+     - +0.065 / +0.097
+     - 0 / 0
+     - 0 / 0
+     - 404,471 / 384,693

@@ -4,40 +4,42 @@ Alturas-EQAM is the ITU-T J.83 Annex B QAM encoder bank of the cable node chip, 
 
 ![eqam16_top, routed](doc/images/eqam16_top_routed.png)
 
-The routed derivative top of release 1.2 (commit 1214253), drawn by `make layout-pictures SET=eqam16`.
+The routed derivative top of release 1.3 (commit a9e25c9), drawn by `make layout-pictures SET=eqam16`.
 
 Both builds are described in the [Alturas-EQAM specification](doc/spec.rst), the [Alturas-EQAM interface](doc/interface.rst), [Floorplan, power and clocks](doc/floorplan.rst), the [Interleaver bank map](doc/bank_map.rst) and the [Design review](doc/design_review.rst). The chip's notes are in [Alturas-EQAM integration](doc/integration.rst).
 
 ## Targets and results
 
-The measured figures are those of release 1.2, from `make signoff`, `make handoff` and `make release SET=eqam16` on a clean checkout of commit 1214253 (run record [Release 1.2](runs/2026-12-26-release-1.2.rst), main figures in `runs/signoff.csv`). Timing is at 105 MHz, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner. Power is taken on the bench's sustained workload at the typical corner.
+The measured figures are those of release 1.3, from `make signoff`, `make handoff` and `make release SET=eqam16` on a clean checkout of commit a9e25c9 (run record [Release 1.3](runs/2026-12-27-release-1.3.rst), main figures in `runs/signoff.csv`). Timing is at 105 MHz, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner. Power is taken on the bench's sustained workload at the typical corner.
 
 | Target | Goal | Measured |
 | --- | --- | --- |
-| partition power | at most 12.5 mW | 11.74 mW (13.88 mW in release 1.1) |
-| block power, every partition copy counted | at most 70.0 mW | 57.58 mW (77.66 mW in release 1.1) |
-| setup slack, partition and top | at least 0 | +0.957 ns, +2.296 ns |
-| hold slack, partition and top | at least 0 | +0.080 ns, +0.094 ns |
-| flat timing across the hierarchy, setup and hold | at least 0 | +1.930 ns, +0.090 ns |
-| clock-path transition, partition and top | at most 0.25 ns | 0.210 ns, 0.232 ns |
+| partition power | at most 12.5 mW | 11.62 mW |
+| block power, every partition copy counted | at most 70.0 mW | 56.62 mW |
+| setup slack, partition and top | at least 0 | +0.545 ns, +2.029 ns |
+| hold slack, partition and top | at least 0 | +0.065 ns, +0.097 ns |
+| flat timing across the hierarchy, setup and hold | at least 0 | +1.638 ns, +0.073 ns |
+| clock-path transition, partition and top | at most 0.25 ns | 0.189 ns, 0.245 ns |
 | outline, partition and top | at most 1,902,000 and 9,374,000 um2 | 1,901,952 and 9,373,103 um2 |
-| static IR drop per rail, partition and top | at most 2% and 1% | 0.024%, 0.038% |
+| static IR drop per rail, partition and top | at most 2% and 1% | 0.027%, 0.052% |
 | RS throughput | at most 4 cycles per RS symbol | 3.0001 |
 | latency constant C | at most 16 symbol periods | 9.21 (160 core cycles) |
 | coverage of lines and branches | at least 90% | partition 100% and 99.3%, top 100% and 99.6% |
-| mutants caught, all and control | 85% and 70% | partition 28 of 30 and 16 of 20, top 27 of 30 and 15 of 20 with the main bench (28 and 17 with the gating benches) |
-| BIST flags set by a stuck bit | all 20 | all 20 |
+| mutants caught, all and control | 85% and 70% | partition 28 of 30 and 16 of 20, top 27 of 30 and 15 of 20 (main bench, as the release counts) |
+| spare cells | about 1% of the logic cells | 160 a partition and 120 at the top, in groups of ten |
+| logic cells, without and with spare cells | about 79,000 (plan) | 77,052 and 77,812 |
+| hand-off SDC against sign-off, every level, mode and corner | within 5 ps | 0.0000 ns apart in all 24 pairs |
 | release bars of the sign-off command | SIGNOFF PASS | SIGNOFF PASS at both levels |
 
-Release 1.2 puts the registers that hold in almost every cycle behind clock gates: the partition's SRAM read data and configuration registers, and the top's counters, west-strip shadows and AHB channel registers ([power record](runs/2026-12-26-power-recovery.rst)).
+Release 1.3 adds spare cells to both derivative levels for a metal-only fix, and hands off one SDC for each mode and corner ([spare cell record](runs/2026-12-27-spare-cells.rst), [hand-off record](runs/2026-12-27-handoff-corners.rst)). Fill stays with the chip, and the block is handed off unfilled. The design review's findings T1 to T5 on this release are each in the review's table with the run that covers it, or the reason for none.
 
 ## Status
 
-Release 1.2, sixteen channels, commit 1214253, is **signed off**, with SIGNOFF PASS at all four levels and at the release bars of both derivative levels.
+Release 1.3, sixteen channels, commit a9e25c9, is **signed off**, with SIGNOFF PASS at all four levels, at the release bars of both derivative levels and in the hand-off read-back at 5 ps.
 
-- Open: the timeline accumulators, turn pipeline and stream data that are still clocked in every cycle, mutant survivors within the bars (the gating benches count only outside a release), the top's view offset, which must be found again after any change to either tree, and the partition's hold of +0.080 ns. See [Release 1.2](doc/release-1.2.rst), Open and known weak.
+- Open: no metal-only fix has been tried on the spare cells, the partition's hold of +0.065 ns, the top's view offset (found again after any change to either tree), and the still ungated timeline accumulators and stream data. See [Release 1.3](doc/release-1.3.rst), Open and known weak.
 
-Release 1.1, sixteen channels, commit b8c9afb, is **signed off**. It is rebuilt from its own commit, where `make check-release SET=eqam16` compares with `runs/release-1.1.sha256`. See [Release 1.1](doc/release-1.1.rst).
+Release 1.2, sixteen channels, commit 1214253, is **signed off**. It is rebuilt from its own commit, where `make check-release SET=eqam16` compares with `runs/release-1.2.sha256`. Release 1.1 (commit b8c9afb, `runs/release-1.1.sha256`) is rebuilt the same way. See [Release 1.2](doc/release-1.2.rst) and [Release 1.1](doc/release-1.1.rst).
 
 Release 1.0, twelve channels, commit 64d3340, is **signed off**, and `make signoff` on main rebuilds its layout byte-identical to the release's. CI compares its synthesized netlists with `runs/release-1.0-netlists.sha256`. See [Release 1.0](doc/release-1.0.rst).
 
@@ -58,12 +60,12 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the open tools of the machine
 | `make clock-slew SET=eqam16` | slew at every clock-tree pin of both derivative levels against 0.25 ns |
 | `make stage-power SET=eqam16 LEVEL=part STAGE=3_cts` | power of one layout stage of either level on the workload, from a gate-level run and placement parasitics |
 | `make supply-points [SET=eqam16]` | the partition's supply points from the routed top |
-| `make handoff` | the views of both sets in `build/handoff/`, with a manifest and an SDC read-back |
+| `make handoff` | the views of both sets in `build/handoff/`, with an SDC for each mode and corner, a manifest and the SDC read-back |
 | `make bench [SET=eqam16]` | the top-level testbench in the simulator (`make bench-part` for the partition bench) |
 
-The landing checks are `.ci/run`, which installs pytest (and the KLayout module where Python lacks it) and runs `make ci`: for each build, the model tests and the sign-off groups lock, design, bench, coverage and mutants, and synthesis to placement with equivalence, early sign-off and the floorplan, scan and reset checks. Release 1.0's lane also compares its synthesized netlists with their record (`make check-release-netlists`).
+The landing checks are `.ci/run`, which installs pytest (and the KLayout module where Python lacks it) and runs `make ci`: the model tests, the sign-off groups lock, design and bench of every level with coverage and mutants at the tops, and for each build synthesis to placement with equivalence, early sign-off and the floorplan, scan and reset checks, with the spare cell self-tests for the derivative. Release 1.0's synthesized netlists are compared with their record (`make check-release-netlists`). Its bench, coverage and mutants run only when those netlists, or the files and tools that these groups read (`make check-release-function-inputs`), differ from their records, and after they pass on a changed input `make release-function-record` renews the second record ([CI running time](runs/2026-12-27-ci-time.rst)).
 
-Both releases are rebuilt from this checkout by `make signoff`, which compares each build's final DEF and GDS by SHA-256 with its release record, `runs/release-1.0.sha256` for `SET=eqam` and `runs/release-1.2.sha256` for `SET=eqam16` (`make check-release`). Release 1.1 is rebuilt from its own commit, b8c9afb.
+Releases 1.0 and 1.3 are rebuilt from this checkout by `make signoff`, which compares each build's final DEF and GDS by SHA-256 with its release record, `runs/release-1.0.sha256` for `SET=eqam` and `runs/release-1.3.sha256` for `SET=eqam16` (`make check-release`). Releases 1.1 and 1.2 are rebuilt from their own commits, b8c9afb and 1214253.
 
 ## Where things are
 
