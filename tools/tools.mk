@@ -19,9 +19,9 @@ SYNTHESIZE = gatesyn $(SYNTH_SCRIPT) -level $(1) -out $(2) -rtl $(3) -tech $(TEC
 # static timing of a netlist by an OpenROAD Tcl script: $(call TIME_SCRIPT,SCRIPT)
 TIME_SCRIPT = laypnr -exit $(1)
 
-# equivalence with the RTL: $(call PROVE,LEVEL,NETLIST,WORK_DIR,STAGES_DIR,EXTRA_WORDS)
+# equivalence with the RTL: $(call PROVE,LEVEL,NETLIST,WORK_DIR,STAGES_DIR,EXTRA_WORDS[,RTL_DIR])
 EQUIV_SCRIPTS := tools/equiv.py tools/eqcheck_job.yaml
-PROVE = $(PYTHON) tools/equiv.py --level $(1) --netlist $(2) --work $(3) --rtl $(RTL_DIR) --tech $(TECH_DIR) \
+PROVE = $(PYTHON) tools/equiv.py --level $(1) --netlist $(2) --work $(3) --rtl $(or $(6),$(RTL_DIR)) --tech $(TECH_DIR) \
     $(if $(4),--stages $(4)) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) $(5)
 
 # simulation: $(call SIMULATE,FILE_LIST,TOP,SEED,PLUSARGS)
