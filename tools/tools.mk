@@ -24,6 +24,9 @@ EQUIV_SCRIPTS := tools/equiv.py tools/eqcheck_job.yaml
 PROVE = $(PYTHON) tools/equiv.py --level $(1) --netlist $(2) --work $(3) --rtl $(or $(6),$(RTL_DIR)) --tech $(TECH_DIR) \
     $(if $(4),--stages $(4)) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) $(5)
 
+# the points of a failed proof and the nets where one change mends them: $(call EQUIV_CONES,WORK_DIR,NET)
+EQUIV_CONES = $(PYTHON) tools/equiv_cones.py $(1) --expect $(2)
+
 # simulation: $(call SIMULATE,FILE_LIST,TOP,SEED,PLUSARGS)
 SIMULATE = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3) $(4)
 
