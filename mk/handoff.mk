@@ -152,6 +152,7 @@ $(HANDOFF_DIR)/MANIFEST$(HANDOFF_SUFFIX).sha256: $(HANDOFF_FILES) $(HANDOFF_WORK
 handoff:
 	$(MAKE) SET=eqam handoff-set
 	$(MAKE) SET=eqam16 handoff-set
+	$(MAKE) SET=eqam16 eco1-handoff
 
 handoff-set: $(HANDOFF_DIR)/MANIFEST$(HANDOFF_SUFFIX).sha256 $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/signoff_spef.txt)

@@ -84,6 +84,11 @@ endef
 .PHONY: layout-part views-part eco-part layout-top views-top eco-top layout-pictures \
   check-floorplan-part check-floorplan-top ci-place-part
 
+# The stage rules are left out where a sub-make reads layouts that another step wrote, such as an
+# ECO's, so that no stage of the level's own flow is redone into that build folder.
+LAYOUT_RULES ?= 1
+ifneq ($(LAYOUT_RULES),0)
+
 # partition
 PART_FLOORPLAN_INPUTS := $(PART_NETLIST) $(PART_SDC) $(LAYOUT_TECH) $(LAYOUT_COMMON) $(SPARE_CELLS) \
   $(call stage_script,$(PART),floorplan,eqam_part) $(call stage_script,$(PART),pdn,eqam_part)
@@ -174,6 +179,8 @@ $(TOP_VIEWS) &: $(TOP_LAYOUT)/views.stamp $(TOP_LAYOUT)/6_final.odb
 layout-top: $(TOP_LAYOUT)/6_final.gds
 views-top: $(TOP_VIEWS)
 eco-top: $(TOP_LAYOUT)/6_final.def
+
+endif
 
 # floorplan and scan targets
 check-floorplan-part: $(PART_LAYOUT)/2_place.def

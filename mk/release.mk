@@ -30,6 +30,14 @@ check-release-selftest: $(BUILD)/$(PART)/layout/6_final.def
 	@cat $(RELEASE_CHECK)/run.log
 	@echo "check-release-selftest: a changed DEF of $(PART) fails against $(RELEASE_HASHES)"
 
+# Release 1.4 is the top after ECO 1 on release 1.3's partition, whose own files check-release
+# compares with release 1.3's.
+.PHONY: check-release-1.4
+check-release-1.4: $(BUILD)/eqam16/eco1/eqam16_top/layout/6_final.gds
+	@$(call compare_release,runs/release-1.4.sha256,$(BUILD)) \
+	    || { echo "check-release-1.4: release 1.4's layout differs from runs/release-1.4.sha256" >&2; exit 1; }
+	@echo "check-release-1.4: every file of runs/release-1.4.sha256 is byte-identical to release 1.4's"
+
 # Release 1.0's synthesized netlists, compared on every landing, so that a change of a shared file
 # that reaches release 1.0 fails within minutes and not only in the whole rebuild.
 .PHONY: check-release-netlists

@@ -307,7 +307,7 @@ def check_scan(check, lef, design, level):
     check(not extra, f"no chains beyond the planned ones ({extra})")
 
 
-def check_spares(check, lef, design, plan, level, keep_out):
+def check_spares(check, lef, design, plan, level, keep_out, used):
     """Spare cells: count, names, masters and places, inputs on their group's ties, outputs on nothing."""
     groups = defaultdict(dict)
     for name, (master, location) in design.components.items():
@@ -363,14 +363,15 @@ def check_spares(check, lef, design, plan, level, keep_out):
         for role, (master, _) in cells.items():
             name = prefix + role
             for cell_master, pin in input_pins:
-                if cell_master == master:
+                if cell_master == master and (name, pin) not in used:
                     net = net_of.get((name, pin))
                     if net not in ties or net is None:
                         untied.append(f"{name}/{pin}")
             if role in SPARE_TIES:
                 continue
             for cell_master, pin in output_pins:
-                if cell_master == master and (name, pin) in net_of and len(design.nets[net_of[(name, pin)]]) > 1:
+                if cell_master == master and (name, pin) not in used and (name, pin) in net_of \
+                        and len(design.nets[net_of[(name, pin)]]) > 1:
                     driving.append(f"{name}/{pin}")
         for net, role in ties.items():
             if net is not None and any(not instance.startswith(prefix) for instance, _ in design.nets[net]):
@@ -381,6 +382,13 @@ def check_spares(check, lef, design, plan, level, keep_out):
     check(not untied, f"every spare input on a tie of its own group ({', '.join(untied[:3]) or 'all'})")
     check(not driving, f"no spare cell drives a net ({', '.join(driving[:3]) or 'none'})")
     check(not flop_faults, f"every spare flop has its clock tied low and its reset tied high ({', '.join(flop_faults[:3]) or 'all'})")
+
+    # An ECO's connection table names the spare pins that it wired, each of which must be on its net.
+    if used:
+        wrong = [f"{name}/{pin}" for (name, pin), net in sorted(used.items())
+                 if net_of.get((name, pin), "").replace("\\", "") != net]
+        check(not wrong, f"every pin of the ECO's connection table on its net ({', '.join(wrong[:3]) or 'all'})")
+        print(f"note  {len({name for name, _ in used if SPARE_NAME.match(name)})} spare cells wired by the ECO")
 
 
 def check_pins(check, design, level, part_pins=()):
@@ -525,6 +533,9 @@ def main():
     parser.add_argument("--lefs", type=Path, help="file that lists the library set's LEF files")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="a further LEF, such as a partition's abstract")
     parser.add_argument("--def", dest="placed", type=Path, help="placed DEF to check instead of 2_place.def")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="check the spare cells alone, as on a routed DEF whose chains have hold buffers")
+    parser.add_argument("--used", type=Path, help="an ECO's connection table: the spare pins that it wired, and their nets")
     args = parser.parse_args()
 
     lef = Lef()
@@ -545,6 +556,19 @@ def main():
 
     check = Check()
     print(f"{args.level}: {placed_def}")
+    keep_out = [box_of(lef, m, loc) for m, loc in placed.components.values() if lef.kind.get(m) == "BLOCK" and loc]
+    halo = float(plan.get("halo_um", 0))
+    keep_out = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in keep_out]
+    used = {}
+    if args.used:
+        for row in args.used.read_text().splitlines():
+            if row.strip() and not row.lstrip().startswith("#"):
+                instance, pin, net, _ = row.split()
+                used[(instance, pin)] = net
+    if args.spares_only:
+        check_spares(check, lef, placed, plan, args.level, keep_out, used)
+        print(f"{args.level}: {'FAIL, ' + str(check.faults) + ' faults' if check.faults else 'pass'}")
+        sys.exit(1 if check.faults else 0)
     start = utilization(lef, floorplan)
     end = utilization(lef, placed)
     part_master = args.level.replace("_top", "_part")
@@ -560,10 +584,7 @@ def main():
           f"signal routing layers {layers}, up to {TOP_LAYER[args.level]}")
     check_pins(check, placed, args.level, lef.pins.get(part_master, {}))
     check_scan(check, lef, placed, args.level)
-    keep_out = [box_of(lef, m, loc) for m, loc in placed.components.values() if lef.kind.get(m) == "BLOCK" and loc]
-    halo = float(plan.get("halo_um", 0))
-    keep_out = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in keep_out]
-    check_spares(check, lef, placed, plan, args.level, keep_out)
+    check_spares(check, lef, placed, plan, args.level, keep_out, used)
     print(f"{args.level}: {'FAIL, ' + str(check.faults) + ' faults' if check.faults else 'pass'}")
     sys.exit(1 if check.faults else 0)
 

@@ -3,9 +3,9 @@ design = "designs/eqam16_top_eco1.json"
 patience = 3
 
 [files]
-synth = "build/eqam16/eco1/synth/eqam16_top.v"
-def = "build/eqam16/eco1/layout/6_final.def"
-gds = "build/eqam16/eco1/layout/6_final.gds"
+synth = "build/eqam16/eco1/eqam16_top/synth/eqam16_top.v"
+def = "build/eqam16/eco1/eqam16_top/layout/6_final.def"
+gds = "build/eqam16/eco1/eqam16_top/layout/6_final.gds"
 
 # Release 1.3's routed top is the start: only metal above the cells may change, and the
 # supply straps on TopMetal2 stay as they are.
