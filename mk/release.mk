@@ -38,16 +38,16 @@ check-release-1.4: $(BUILD)/eqam16/eco1/eqam16_top/layout/6_final.gds
 	    || { echo "check-release-1.4: release 1.4's layout differs from runs/release-1.4.sha256" >&2; exit 1; }
 	@echo "check-release-1.4: every file of runs/release-1.4.sha256 is byte-identical to release 1.4's"
 
-# Release 1.0's synthesized netlists, compared on every landing, so that a change of a shared file
-# that reaches release 1.0 fails within minutes and not only in the whole rebuild.
+# Each release's synthesized netlists, compared on every landing, so that a change of a shared file
+# that reaches a released layout fails within minutes and not only in the whole rebuild. Release 1.3's
+# record holds the netlists that its final DEF and GDS were laid out from.
 .PHONY: check-release-netlists
-RELEASE_NETLISTS := runs/release-1.0-netlists.sha256
+RELEASE_NETLISTS := runs/release-$(RELEASE_NAME)-netlists.sha256
 
-check-release-netlists: $(BUILD)/eqam_part/synth/eqam_part.v $(BUILD)/eqam_top/synth/eqam_top.v
-	@test "$(SET)" = eqam || { echo "check-release-netlists: release 1.0's netlists are built with SET=eqam" >&2; exit 1; }
+check-release-netlists: $(BUILD)/$(PART)/synth/$(PART).v $(BUILD)/$(TOP)/synth/$(TOP).v
 	@$(call compare_release,$(RELEASE_NETLISTS),$(BUILD)) \
-	    || { echo "check-release-netlists: a synthesized netlist of release 1.0 differs from $(RELEASE_NETLISTS)" >&2; exit 1; }
-	@echo "check-release-netlists: both synthesized netlists are byte-identical to release 1.0's"
+	    || { echo "check-release-netlists: a synthesized netlist of release $(RELEASE_NAME) differs from $(RELEASE_NETLISTS)" >&2; exit 1; }
+	@echo "check-release-netlists: both synthesized netlists are byte-identical to release $(RELEASE_NAME)'s"
 
 # Release 1.0's function groups read the RTL as text and the testbench, which its netlists do not
 # show, so CI leaves these groups out only while both the netlists and these inputs equal their
