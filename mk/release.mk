@@ -49,15 +49,15 @@ check-release-netlists: $(BUILD)/$(PART)/synth/$(PART).v $(BUILD)/$(TOP)/synth/$
 	    || { echo "check-release-netlists: a synthesized netlist of release $(RELEASE_NAME) differs from $(RELEASE_NETLISTS)" >&2; exit 1; }
 	@echo "check-release-netlists: both synthesized netlists are byte-identical to release $(RELEASE_NAME)'s"
 
-# Release 1.0's function groups read the RTL as text and the testbench, which its netlists do not
+# A release's function groups read the RTL as text and the testbench, which its netlists do not
 # show, so CI leaves these groups out only while both the netlists and these inputs equal their
 # records. The record is written only after the groups have passed on the inputs that it lists.
 .PHONY: check-release-function-inputs release-function-record
-RELEASE_FUNCTION_RECORD := runs/release-1.0-function-inputs.txt
-RELEASE_FUNCTION_CONFIGS := signoff/eqam_top.toml signoff/eqam_part.toml
+RELEASE_FUNCTION_RECORD := runs/release-$(RELEASE_NAME)-function-inputs.txt
+RELEASE_FUNCTION_CONFIGS := signoff/$(TOP).toml signoff/$(PART).toml
 RELEASE_TOP_GROUPS := lock,design,bench,coverage,mutants
 RELEASE_PART_GROUPS := lock,design,bench
-RELEASE_FUNCTION_CHECK := $(BUILD)/checks/release_function
+RELEASE_FUNCTION_CHECK := $(SET_DIR)/checks/release_function
 
 check-release-function-inputs:
 	$(PYTHON) scripts/function_inputs.py --check $(RELEASE_FUNCTION_RECORD) $(RELEASE_FUNCTION_CONFIGS)
@@ -65,8 +65,8 @@ check-release-function-inputs:
 release-function-record:
 	@mkdir -p $(RELEASE_FUNCTION_CHECK)
 	$(PYTHON) scripts/function_inputs.py $(RELEASE_FUNCTION_CONFIGS) > $(RELEASE_FUNCTION_CHECK)/inputs.txt
-	signoff run signoff/eqam_top.toml --only $(RELEASE_TOP_GROUPS) -j $(SIGNOFF_JOBS)
-	signoff run signoff/eqam_part.toml --only $(RELEASE_PART_GROUPS) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --only $(RELEASE_TOP_GROUPS) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(PART).toml --only $(RELEASE_PART_GROUPS) -j $(SIGNOFF_JOBS)
 	$(PYTHON) scripts/function_inputs.py --check $(RELEASE_FUNCTION_CHECK)/inputs.txt $(RELEASE_FUNCTION_CONFIGS)
-	{ echo "# Release 1.0's function groups ($(RELEASE_TOP_GROUPS) of eqam_top, $(RELEASE_PART_GROUPS) of eqam_part) passed on these tools and files; written by make release-function-record"; \
+	{ echo "# Release $(RELEASE_NAME)'s function groups ($(RELEASE_TOP_GROUPS) of $(TOP), $(RELEASE_PART_GROUPS) of $(PART)) passed on these tools and files; written by make release-function-record SET=$(SET)"; \
 	  cat $(RELEASE_FUNCTION_CHECK)/inputs.txt; } > $(RELEASE_FUNCTION_RECORD)
