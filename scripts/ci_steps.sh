@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks in parallel lanes, the derivative top's mutants first
+# Landing checks in parallel lanes, the ECO level's mutants first
 set -u
 cd "$(dirname "$0")/.."
 
@@ -29,8 +29,8 @@ skip_step() {
 }
 
 # sign-off jobs
-# The derivative top's mutants are the longest chain, so they start first in a sign-off run of their
-# own with as many jobs as cores, since its pool of mutant slots is as wide as -j and a redrawn mutant
+# The ECO level's mutants are the longest chain, so they start first in a sign-off run of their own
+# with as many jobs as cores, since its pool of mutant slots is as wide as -j and a redrawn mutant
 # holds its slot for minutes. The other runs follow the layout steps with the four jobs a bench
 # compile uses.
 cores=$(nproc)
@@ -38,7 +38,21 @@ top_jobs=$cores
 side_jobs=4
 release_jobs=$((cores / 3))
 
-# sixteen-channel derivative
+# derivative top after ECO 1
+# Its layout starts from release 1.3's routed top, which CI does not build, so only its function
+# groups run here. Its bench and coverage follow release 1.0's lane, because the derivative's layout
+# lane keeps the bench of release 1.3's top for when its inputs have changed.
+eco_mutants_lane() {
+    run_step eqam16_eco1_signoff_mutants signoff run signoff/eqam16_top_eco1.toml --only lock,design,mutants -j "$top_jobs"
+}
+
+eco_bench() {
+    run_step eqam16_eco1_signoff_bench signoff run signoff/eqam16_top_eco1.toml --only bench,coverage --out build/signoff/eqam16_top_eco1.bench -j "$side_jobs"
+}
+
+# sixteen-channel derivative, release 1.3
+# When release 1.3's function inputs differ from their record, its top's mutants start with the ECO
+# level's, each in a pool as wide as the machine.
 derivative_mutants_lane() {
     run_step eqam16_signoff_top_mutants signoff run signoff/eqam16_top.toml --only lock,design,mutants -j "$top_jobs"
 }
@@ -55,11 +69,40 @@ derivative_layout_lane() {
     run_step eqam16_scan_spares_selftest make scan-shift-spares-selftest SET=eqam16
     run_step eqam16_xcheck make xcheck SET=eqam16
     run_step eqam16_synth_top make synth-top SET=eqam16
+    run_step eqam16_release_netlists make check-release-netlists SET=eqam16
     run_step eqam16_early_top make early-top SET=eqam16
-    run_step eqam16_signoff_top_bench signoff run signoff/eqam16_top.toml --only bench,coverage --out build/signoff/eqam16_top.bench -j "$side_jobs"
+    if [ "$derivative_inputs" = changed ]; then
+        run_step eqam16_signoff_top_bench signoff run signoff/eqam16_top.toml --only bench,coverage --out build/signoff/eqam16_top.bench -j "$side_jobs"
+    elif grep -q '^pass' "$logs/eqam16_release_netlists.status"; then
+        derivative_function_recorded
+    else
+        echo "release 1.3's netlists differ from their record, so its function groups run"
+        derivative_function_lane
+    fi
 }
 
-# release 1.0, then the derivative partition's groups
+derivative_function_lane() {
+    derivative_mutants_lane &
+    local mutants=$!
+    run_step eqam16_signoff_top_bench signoff run signoff/eqam16_top.toml --only bench,coverage --out build/signoff/eqam16_top.bench -j "$side_jobs"
+    run_step eqam16_signoff_part_function signoff run signoff/eqam16_part.toml --only lock,design,bench -j "$side_jobs"
+    wait "$mutants"
+}
+
+# Release 1.3's groups are left out on the same two records as release 1.0's. The groups read no
+# netlist, but the RTL instantiates kit cells (the clock gate) whose bench models come from the
+# kit's Liberty, which the function record leaves out and synthesis reads. The netlist record also
+# keeps release 1.3's layout from moving unseen, and the lane synthesizes both levels anyway.
+derivative_function_recorded() {
+    local reason="release 1.3's synthesized netlists and function inputs equal runs/release-1.3-netlists.sha256 and runs/release-1.3-function-inputs.txt"
+    skip_step eqam16_signoff_top_mutants "$reason"
+    skip_step eqam16_signoff_top_bench "$reason"
+    skip_step eqam16_signoff_part_function "$reason"
+    run_step eqam16_signoff_top_design signoff run signoff/eqam16_top.toml --only lock,design -j "$side_jobs"
+    run_step eqam16_signoff_part_design signoff run signoff/eqam16_part.toml --only lock,design -j "$side_jobs"
+}
+
+# release 1.0, then the model tests and the ECO level's bench
 release_lane() {
     run_step synth_part make synth-part
     run_step outline_selftest make check-outline-selftest-part
@@ -82,7 +125,10 @@ release_lane() {
         fi
     fi
     run_step model make model-test
-    run_step eqam16_signoff_part_function signoff run signoff/eqam16_part.toml --only lock,design,bench -j "$side_jobs"
+    if [ "$derivative_inputs" = changed ]; then
+        run_step eqam16_signoff_part_function signoff run signoff/eqam16_part.toml --only lock,design,bench -j "$side_jobs"
+    fi
+    eco_bench
     wait
 }
 
@@ -106,18 +152,28 @@ release_function_recorded() {
 
 # The library set is written once before the lanes, which would otherwise write it side by side.
 run_step tech make tech
+run_step eqam16_eco1_sources make eco1-sources SET=eqam16
 
-# release 1.0's function inputs
-if make check-release-function-inputs >"$logs/release_function_inputs.log" 2>&1; then
-    release_inputs=recorded
-else
-    release_inputs=changed
-    echo "release 1.0's function inputs differ from their record, so its function groups run:"
-    sed -n 's/^function_inputs: /    /p' "$logs/release_function_inputs.log"
+# Prints recorded or changed, and lists the files that differ on the screen.
+function_inputs() {
+    local set=$1 release=$2 log=$3
+    if make check-release-function-inputs SET="$set" >"$log" 2>&1; then
+        echo recorded
+    else
+        echo changed
+        echo "release $release's function inputs differ from their record, so its function groups run:" >&2
+        sed -n 's/^function_inputs: /    /p' "$log" >&2
+    fi
+}
+
+release_inputs=$(function_inputs eqam 1.0 "$logs/release_function_inputs.log")
+derivative_inputs=$(function_inputs eqam16 1.3 "$logs/eqam16_release_function_inputs.log")
+
+echo "cores $cores: top mutants with -j $top_jobs, other sign-off runs with -j $side_jobs"
+eco_mutants_lane &
+if [ "$derivative_inputs" = changed ]; then
+    derivative_mutants_lane &
 fi
-
-echo "cores $cores: derivative top's mutants with -j $top_jobs, other sign-off runs with -j $side_jobs"
-derivative_mutants_lane &
 derivative_layout_lane &
 release_lane &
 if [ "$release_inputs" = changed ]; then
