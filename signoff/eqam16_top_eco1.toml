@@ -10,7 +10,7 @@ gds = "build/eqam16/eco1/eqam16_top/layout/6_final.gds"
 # Release 1.3's routed top is the start: only metal above the cells may change, and the
 # supply straps on TopMetal2 stay as they are.
 [frozen]
-start = "build/eqam16_top/layout/6_final.odb"
+start = "build/eqam16_top/layout/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal2", "TopVia2"]
 
