@@ -360,6 +360,15 @@ The encoder runs in turns of three cycles. In each turn it serves at most one ch
 
 The budget is at most four cycles per RS symbol, and its hardest case is a partition of the derivative with four 256-QAM channels. A 256-QAM FEC frame carries 88 x 128 = 11,264 RS symbols in 2,076 trellis groups, which are 10,380 symbol periods. At the nominal 5.360537 Msymbol/s a frame lasts 1.93637 ms, and four channels at four cycles per RS symbol need 4 x 11,264 x 4 = 180,224 cycles in that time, or 93.07 MHz. The 105 MHz clock is 12.8% above that need. The throughput run raises every channel to 6.047 Msymbol/s (10,380 x 105 MHz / 180,224), where four channels need exactly four cycles per RS symbol. The three-cycle turn stays inside the budget at that rate. Release 1.0 has three channels to a partition and needs three quarters of these cycles.
 
+Rate bound
+----------
+
+From release 1.4 the top rejects a strobe increment above ``0x0FFF_FFFF`` (:doc:`interface`, Configuration rules). The bound comes from the encoder. One RS symbol per three-cycle turn is 35 million RS symbols a second at 105 MHz, and a 256-QAM channel needs 11,264 / 10,380 = 1.0852 RS symbols per symbol period. Four 256-QAM channels in one partition therefore fill every turn at 35 x 10,380 / (4 x 11,264) = 8.06 Msymbol/s each. A channel is kept well below that, because the lead's 34 cycles of margin and the label FIFOs absorb only short bursts of turns lost to the other channels.
+
+We take the bound at 2^28 in ``CH_INCR``, 2^28 x 105 MHz / 2^32 = 6.5625 Msymbol/s, and accept every value below it. Four 256-QAM channels at the bound need 4 x 6.5625 x 1.0852 = 28.5 million RS symbols a second, 81% of the encoder's turns, which leaves 19% of the turns as margin, and 3.69 cycles per RS symbol, inside the budget of four. C is 160 core cycles, which is 10.0 symbol periods at the bound and reaches the limit of 16 only at 10.5 Msymbol/s. The bound lies above the throughput run's 6.047 Msymbol/s, so the encoder's budget case can still be configured. A power of two keeps the check to an OR of ``CH_INCR[31:28]`` in the AHB slave, a few gates and no flop.
+
+Releases 1.0 to 1.3 accept any increment. A partition asked for more RS symbols than its encoder serves keeps taking a beat at every request of the lead timeline, with no back-pressure, so a channel's six-entry beat buffer overflows and a store overwrites the entry being read. Wrong data is then encoded and sent at the right time. Later the channel's label FIFO runs empty, and an output strobe without a label sends the old label again, after which every label of the channel leaves one symbol period late and its C moves with no sign at the ports. With four 256-QAM channels this starts near 8 Msymbol/s, and one channel beside three at 5.36 Msymbol/s goes over above about 16 Msymbol/s. Above 10.5 Msymbol/s C exceeds 16 symbol periods even while the encoder keeps up. These releases are left as they are, and a configuration for them must keep every channel at or below the bound.
+
 Output stage
 ------------
 
