@@ -209,3 +209,42 @@ The plan for release 1.3 first handed the derivative off filled, with the kit's 
      - medium
      - The derivative's own constraints may change, with its layout rebuilt. A fault in release 1.0's constraints is written down against release 1.0 and left as it is.
      - the read-back found no fault in either build's constraints; CI's comparison of release 1.0's netlists and ``make check-release`` in the clean ``make signoff``
+
+Metal-only ECO 1 (release 1.4)
+------------------------------
+
+The first plan for ECO 1 put the rate check in the partition's output stage, with a spare flop to mute a channel that ran dry. It was reviewed once by working over-rate cases through the partition's RTL, the released clock tree and the spare grid. The fix then moved to the top's AHB slave as a bound on ``CH_INCR``, which needs no flop and leaves the partition as released. Its rows are numbered E1 to E5. The reproduction is in :doc:`../runs/2026-12-27-eco1-reproduction`, the ECO in :doc:`../runs/2026-12-27-eco1` and the release in :doc:`../runs/2026-12-27-release-1.4`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - One 256-QAM channel at 24 Msymbol/s beside three at 5.36 Msymbol/s. Requests follow the lead timeline with no back-pressure, about 250 bits are in flight between a beat's store and its labels, and the six-entry beat buffer (192 bits) overflows about 80 cycles after the output timeline starts, about 170 cycles before the first underrun. Wrong labels leave at exactly C before any mute could act.
+     - high
+     - A write of ``CH_INCR`` above ``0x0FFF_FFFF`` ends with ERROR, so no accepted configuration asks a partition for more than 81% of its encoder's turns, and the partition does not change.
+     - the patched registers run, which fails on release 1.3's RTL, and the throughput run with partition 0 at the bound, both in the patched bench; the over-rate diagnosis run on release 1.3's RTL
+   * - E2
+     - The partition's tree is built in clusters of eight under a fanout limit of eight, so a spare flop on the nearest leaf is its ninth load, and splitting the leaf moves a sink that the frozen tree holds. Most output-stage registers sit behind ``u_slot_gate`` or ``u_fifo_gate``, where a mute flop would not load in the cycle of an underrun.
+     - high
+     - The fix uses no flop. A later fix with a spare flop takes an ungated ``core_clk`` leaf with at most seven loads, and a data or reset net at its fanout limit gets a spare ``buf_8`` (:doc:`integration`, Spare cells and metal-only fixes).
+     - no run, since release 1.4 uses no flop
+   * - E3
+     - The bench records C in symbol periods for every byte, and 160 core cycles are 36.6 symbol periods at 24 Msymbol/s against the goal of 16. The top's bench already has the twelve runs that the sign-off command allows, and an extra bench does not count at a release.
+     - high
+     - The bound lies below 10.5 Msymbol/s as well as inside the encoder's capacity, the new tests run at legal rates only, and they go into existing runs of the patched bench.
+     - ``make release-1.4`` with the latency goal, on the patched bench
+   * - E4
+     - Only the three spare groups at x = 1,575 um lie over the output stage, and one mapping of the draft's fix takes every logic cell of a group but the strong buffer, about 725 um from a channel's pin register, with nothing left for hold or load fixes.
+     - medium
+     - The fix moved to the AHB slave: six cells of group 09, about 320 um from the slave's reject gate, named in the ECO's connection table.
+     - ``make eco1-floorplan`` (spare rules with the table) and the sign-off's frozen check of ``eqam16_top_eco1``
+   * - E5
+     - The detailed router moves neighbouring wires of a routed database, and the top's frozen clock tree has a port skew of 0.315 of 0.5 ns. A DEF streamed from another folder loses its signal vias with warnings only.
+     - medium
+     - The run record compares the clock report, the port skew and flat timing after the ECO with release 1.3's, and the GDS is streamed from the DEF in the database's own folder and checked by the sign-off's DRC and LVS.
+     - the sign-off of ``eqam16_top_eco1``, ``make clock-report`` and ``make flat-timing`` on the ECO level (:doc:`../runs/2026-12-27-eco1`)

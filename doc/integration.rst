@@ -508,19 +508,44 @@ Spare cells and metal-only fixes
 
 From release 1.3 each ``eqam16_part`` holds 16 groups of spare cells and ``eqam16_top`` 12 more in its strips, 160 and 120 spare cells in all, named ``spare_NN_ROLE`` (for example ``spare_07_xor`` or ``u_part2/spare_07_xor``). Each group has two inverters, two NAND2, a NOR2, an AND-OR (``sg13g2_a21o_2``), an XOR, a multiplexer, a ``sg13g2_buf_8`` and one scan flop with asynchronous reset, with three ``sg13g2_tielo`` and one ``sg13g2_tiehi`` of its own (:doc:`floorplan`, Spare cells of the derivative, gives the grid). Every spare input is tied, every spare output is unconnected, and the spare flop has its clock tied low and its reset tied high, so the spare cells only leak. No spare flop is on a scan chain.
 
-A logic fix after tape-out is made on the released database of the level that needs it. We synthesize the changed RTL, compare the changed registers' fan-in cones with the released netlist, and map the difference onto spare cells of the nearest groups. In a timing session on the final database with the sign-off parasitics of each corner, each spare input that the fix uses is disconnected from its tie and joined to its new net, and the functional pins that change are reconnected. The wires of every net whose pins changed are destroyed, and the router routes them again from an incremental global route. A spare flop that the fix uses gets its clock from the nearest leaf buffer of ``core_clk`` and its reset from the level's reset tree, and loses its ties. The GDS is then written and the level goes through the whole sign-off again, and the top with it when the fix is in the partition.
+A logic fix after tape-out is made on the released database of the level that needs it, and release 1.4's ECO 1 was made this way (`Release 1.4`_). The changed RTL and any testbench change are patches in ``eco/NAME/``, which make applies to a copy under the build folder, so that the released RTL, testbench and layout scripts stay as they are and make still rebuilds the released database byte for byte. We synthesize the patched RTL and prove the released final netlist against it. The proof must fail, and the equivalence checker's diagnosis gives the points that differ and the nets where one change mends them all. The fix is then written as a connection table (``eco/NAME/connections.tsv``), a row for each pin with its new net and the net it must leave. The ECO script reads the released database, checks every row's old net, takes each spare input off its tie and joins it to its new net, and reconnects the functional pins. The wires of every net whose pins changed are destroyed, and the router routes them again from an incremental global route. The level's final netlist must then be proved equal to the patched RTL, the GDS is streamed from the DEF in the database's own folder, and the level goes through the whole sign-off again under its own name, and the top with it when the fix is in the partition.
+
+A fix that needs a spare flop takes its clock from an ungated ``core_clk`` leaf buffer with at most seven loads. The partition's tree is built in clusters of eight under a fanout limit of eight, so most leaves have no room, and a register behind one of the clock gates would not load in every cycle. A data or reset net that is at its fanout limit gets a spare ``sg13g2_buf_8`` in front of the new load.
 
 No cell is added, removed, resized or moved, so the base layers (Activ, GatPoly, Cont, the implants and the wells) stay as released. In the partition a fix may change Metal1 to Metal5 and Via1 to Via4, its signal layers. At the top it may change Metal1 to TopMetal1 and Via1 to TopVia1, away from the supply straps. TopMetal2 never changes, nor TopMetal1 in the partition, which carries its supply pins. The sign-off run of the fix holds this with a ``[frozen]`` table against the released database:
 
 .. code-block:: toml
 
    [frozen]
-   start = "RELEASED/eqam16_part/6_final.odb"
+   start = "RELEASED/eqam16_part/6_final.def"
    keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
    layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
    reason = "metal-only fix on spare cells"
 
-At the top ``layers`` holds only TopVia2 and TopMetal2. A fix that uses a spare flop adds a sink to the clock tree, so that flop is named under ``except`` with the fix's reason.
+At the top ``layers`` holds only TopVia2 and TopMetal2. The start is the released DEF, because the sign-off command's database reader is older than the router's database. A fix that uses a spare flop adds a sink to the clock tree, so that flop is named under ``except`` with the fix's reason.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is ``eqam16_top`` after ECO 1, signed off as ``eqam16_top_eco1``, with release 1.3's ``eqam16_part`` unchanged. The ECO adds the rate bound of ``CH_INCR``: a write above ``0x0FFF_FFFF`` ends with ERROR and changes nothing (:doc:`interface`, Configuration rules), so software that worked on release 1.3 at legal rates works unchanged. The ECO wired six spare cells of group 09 in the west strip (x = 60 um, y = 488 um), about 320 um below the AHB slave, and changed no cell's place or size and no base layer. Its hand-off set is in ``build/eqam16/eco1/handoff``, listed in ``MANIFEST_eqam16.sha256`` there, with the read-back of every mode and corner within 5 ps in ``readback_eqam16.txt``. It holds release 1.3's partition files again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View of ``eqam16_top``
+     - Against release 1.3
+   * - LEF abstract, outline, pins and supply straps
+     - unchanged
+   * - SDC of each mode and corner
+     - unchanged
+   * - GDS, DEF, logical and supply netlists
+     - 6 spare cells joined, 18 nets routed again, 16 of them with new pins
+   * - SPEF of each corner
+     - those 18 nets and their neighbours' coupling
+   * - Liberty of each corner
+     - the arcs of the AHB and ``hclk`` pins, by about a picosecond, because the ``hclk`` tree's wires see new neighbours
+
+The figures of release 1.3 in this section hold for release 1.4 except where :doc:`release-1.4` gives its own.
 
 Fill
 ~~~~
