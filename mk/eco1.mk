@@ -32,3 +32,55 @@ $(ECO1_SRC)/sources.stamp: $(ECO1_SRC)/inputs.sha256
 	@touch $@
 
 eco1-sources: $(ECO1_SRC)/sources.stamp
+
+# reproduction on release 1.3
+# The patched testbench is built on release 1.3's RTL, as its design file names it. There the
+# registers run must fail on the write above the bound, and the throughput run, whose partition 0
+# runs at the bound, must pass.
+ECO1_BENCH_THREADS ?= 4
+ECO1_RELEASE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/eqam16_top.json"))["files"]))')
+ECO1_REPRO_DIR := $(ECO1_DIR)/reproduce
+ECO1_REPRO_BIN := $(ECO1_REPRO_DIR)/verilator/eqam_tb
+ECO1_DEFINES := +define+FUNCTIONAL +define+EQAM16 +define+ECO1
+
+.PHONY: eco1-reproduce
+
+# $(call eco1_file_list,LIST,RTL,TB_DIR)
+define eco1_file_list
+@mkdir -p $(dir $(1))
+@printf '%s\n' $(ECO1_DEFINES) $(2) $(BENCH_MODELS) $(addprefix $(3)/,$(notdir $(BENCH_TB))) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call eco1_verilate,LIST,OBJ_DIR)
+define eco1_verilate
+verilator --binary --timing -Wno-fatal -j $(ECO1_BENCH_THREADS) --top-module eqam_tb --timescale 1ns/1ps \
+    -Mdir $(2) -o eqam_tb -f $(1) > $(2).log 2>&1 || { grep -m 20 '%Error' $(2).log; exit 1; }
+endef
+
+# $(call eco1_run,BINARY,PLUSARGS,LOG), from the project root as sign-off runs it
+eco1_run = $(1) $(2) +verilator+error+limit+1000 +period_ns=$(BENCH_PERIOD_NS) > $(3) 2>&1
+
+$(ECO1_REPRO_DIR)/files.f: $(ECO1_SRC)/sources.stamp FORCE
+	$(call eco1_file_list,$@,$(ECO1_RELEASE_RTL),$(ECO1_SRC)/tb)
+
+$(ECO1_REPRO_BIN): $(ECO1_REPRO_DIR)/files.f $(ECO1_SRC)/sources.stamp $(ECO1_RELEASE_RTL) $(BENCH_MODELS)
+	$(call eco1_verilate,$<,$(ECO1_REPRO_DIR)/verilator)
+
+eco1-reproduce: $(ECO1_REPRO_BIN)
+	@mkdir -p $(ECO1_REPRO_DIR)/logs
+	@rm -f $(ECO1_REPRO_DIR)/logs/registers.log $(ECO1_REPRO_DIR)/logs/throughput.log
+	@$(call eco1_run,$(ECO1_REPRO_BIN),+test=registers,$(ECO1_REPRO_DIR)/logs/registers.log); \
+	$(call eco1_run,$(ECO1_REPRO_BIN),+test=throughput,$(ECO1_REPRO_DIR)/logs/throughput.log); \
+	registers=$(ECO1_REPRO_DIR)/logs/registers.log; throughput=$(ECO1_REPRO_DIR)/logs/throughput.log; \
+	echo "registers on release 1.3: $$(grep -E '^BENCH (PASS|FAIL)' $$registers | tail -1)"; \
+	grep -E '%Error|failures$$' $$registers; \
+	echo "throughput on release 1.3: $$(grep -E '^BENCH (PASS|FAIL)' $$throughput | tail -1)"; \
+	grep -E 'labels checked|C of|^FIGURE|%Error' $$throughput; \
+	grep -q -E 'write 0x10000000 to 0x11c ended with +OKAY, expected ERROR' $$registers \
+	    || { echo "eco1-reproduce: the registers run did not fail on the write above the bound" >&2; exit 1; }; \
+	if grep '%Error' $$registers | grep -v -q '0x11c'; then \
+	    echo "eco1-reproduce: the registers run failed on more than CH_INCR[3]" >&2; exit 1; fi; \
+	[ "$$(grep -E '^BENCH (PASS|FAIL)' $$throughput | tail -1)" = "BENCH PASS" ] && ! grep -q '%Error' $$throughput \
+	    || { echo "eco1-reproduce: the throughput run at the bound failed on release 1.3" >&2; exit 1; }
+
