@@ -41,9 +41,11 @@ ECO1_BENCH_THREADS ?= 4
 ECO1_RELEASE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/eqam16_top.json"))["files"]))')
 ECO1_REPRO_DIR := $(ECO1_DIR)/reproduce
 ECO1_REPRO_BIN := $(ECO1_REPRO_DIR)/verilator/eqam_tb
+ECO1_DIAG_DIR := $(ECO1_DIR)/diagnosis
+ECO1_DIAG_BIN := $(ECO1_DIAG_DIR)/verilator/eqam_tb
 ECO1_DEFINES := +define+FUNCTIONAL +define+EQAM16 +define+ECO1
 
-.PHONY: eco1-reproduce
+.PHONY: eco1-reproduce eco1-diagnosis
 
 # $(call eco1_file_list,LIST,RTL,TB_DIR)
 define eco1_file_list
@@ -84,3 +86,55 @@ eco1-reproduce: $(ECO1_REPRO_BIN)
 	[ "$$(grep -E '^BENCH (PASS|FAIL)' $$throughput | tail -1)" = "BENCH PASS" ] && ! grep -q '%Error' $$throughput \
 	    || { echo "eco1-reproduce: the throughput run at the bound failed on release 1.3" >&2; exit 1; }
 
+# over-rate diagnosis
+# A copy of release 1.3's RTL and the patched testbench, with diagnosis.patch on top, runs partition 0
+# of the throughput run at 9 Msymbol/s, over what its encoder serves. Only that run's vectors are made.
+# The run must fail at the ports of partition 0 alone, with a wrong label or the overflow or
+# underrun assertion of the partition.
+$(ECO1_DIAG_DIR)/sources.stamp: $(ECO1_SRC)/sources.stamp eco/$(ECO1)/diagnosis.patch
+	@rm -rf $(ECO1_DIAG_DIR)/rtl $(ECO1_DIAG_DIR)/tb
+	@mkdir -p $(ECO1_DIAG_DIR)/rtl/eqam16 $(ECO1_DIAG_DIR)/tb
+	@cp rtl/*.sv $(ECO1_DIAG_DIR)/rtl/
+	@cp rtl/eqam16/*.sv $(ECO1_DIAG_DIR)/rtl/eqam16/
+	@cp $(ECO1_SRC)/tb/*.sv $(ECO1_SRC)/tb/*.py $(ECO1_DIAG_DIR)/tb/
+	@patch --no-backup-if-mismatch -p1 -d $(ECO1_DIAG_DIR) < eco/$(ECO1)/diagnosis.patch > $(ECO1_DIAG_DIR)/patch.log 2>&1 \
+	    || { cat $(ECO1_DIAG_DIR)/patch.log; echo "eco1: diagnosis.patch does not apply" >&2; exit 1; }
+	PYTHONPATH=$(CURDIR) $(PYTHON) $(ECO1_DIAG_DIR)/tb/gen_vectors.py --out $(ECO1_DIAG_DIR)/tb/vectors16 \
+	    --package $(ECO1_DIAG_DIR)/rtl/eqam16/eqam_pkg.sv --only throughput > $(ECO1_DIAG_DIR)/vectors.log
+	@touch $@
+
+$(ECO1_DIAG_DIR)/files.f: $(ECO1_DIAG_DIR)/sources.stamp FORCE
+	$(call eco1_file_list,$@,$(addprefix $(ECO1_DIAG_DIR)/,$(ECO1_RELEASE_RTL)),$(ECO1_DIAG_DIR)/tb)
+
+$(ECO1_DIAG_BIN): $(ECO1_DIAG_DIR)/files.f $(ECO1_DIAG_DIR)/sources.stamp $(BENCH_MODELS)
+	$(call eco1_verilate,$<,$(ECO1_DIAG_DIR)/verilator)
+
+# The run stops at the error limit. Its failing lines are sorted by kind, and the first of each kind
+# is printed with its core cycle. Other failures in partition 0 are allowed, since wrong data
+# reaches its encoder.
+eco1-diagnosis: $(ECO1_DIAG_BIN)
+	@mkdir -p $(ECO1_DIAG_DIR)/logs
+	@log=$(ECO1_DIAG_DIR)/logs/throughput.log; rm -f $$log; \
+	$(call eco1_run,$(ECO1_DIAG_BIN),+test=throughput,$$log); \
+	echo "throughput at 9 Msymbol/s in partition 0 on release 1.3: $$(grep -E '^BENCH (PASS|FAIL)|Verilog \$$stop' $$log | tail -1)"; \
+	awk -v period_ps=$$(echo "$(BENCH_PERIOD_NS) * 1000" | bc) ' \
+	    !/Assertion failed/ { next } \
+	    { kind = /u_part0\.|throughput ch[0-3] / ? "partition" : "outside" } \
+	    /u_part0\..*no_underrun/ { kind = "underrun" } \
+	    /u_part0\..*no_overflow/ { kind = "overflow" } \
+	    /throughput ch[0-3] ep0: label [0-9]+ is/ { kind = "label" } \
+	    { \
+	        count[kind]++; \
+	        if (count[kind] == 1) { \
+	            order[++kinds] = kind; \
+	            first[kind] = $$0 (/\(cycle [0-9]+\)$$/ ? "" : sprintf(" (cycle %d)", substr($$1, 2) / period_ps)); \
+	        } \
+	    } \
+	    END { \
+	        for (position = 1; position <= kinds; position++) print first[order[position]]; \
+	        printf "%d underruns, %d overflows, %d wrong labels, %d other failures in partition 0, %d outside it\n", \
+	            count["underrun"], count["overflow"], count["label"], count["partition"], count["outside"]; \
+	        exit !(count["outside"] == 0 && count["underrun"] + count["overflow"] + count["label"] > 0); \
+	    }' $$log \
+	    || { echo "eco1-diagnosis: the over-rate run did not fail in partition 0 alone" >&2; exit 1; }; \
+	! grep -q '^BENCH PASS' $$log || { echo "eco1-diagnosis: the over-rate run passed" >&2; exit 1; }
