@@ -215,3 +215,21 @@ One row for each run that decided something. Slack is the worst over the corners
      - 0 / 0
      - 0 / 0
      - 404,471 / 384,693
+   * - :doc:`2026-12-27-eco1-reproduction`
+     - eqam16 top
+     - ECO 1's patched testbench on release 1.3's RTL (registers run fails on the writes above ``0x0FFF_FFFF``) and the over-rate diagnosis run (stale labels and beat buffer overflow in partition 0 at 9 Msymbol/s); the patched bench on the patched copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`2026-12-27-eco1`
+     - eqam16 top after ECO 1
+     - ECO 1 on release 1.3's routed top: six spare cells of group 09, 18 nets rerouted, no cell added, removed, resized or moved; physical groups of the sign-off pass, clock and flat timing as release 1.3's
+     - +2.029
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 384,693
