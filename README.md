@@ -35,7 +35,7 @@ Release 1.3 adds spare cells to both derivative levels for a metal-only fix, and
 
 ## Status
 
-Release 1.3, sixteen channels, commit a9e25c9, is **signed off**, with SIGNOFF PASS at all four levels, at the release bars of both derivative levels and in the hand-off read-back at 5 ps.
+Release 1.3, sixteen channels, commit a9e25c9, is **signed off**, with SIGNOFF PASS at all four levels, at the release bars of both derivative levels and in the hand-off read-back at 5 ps. CI compares its synthesized netlists with `runs/release-1.3-netlists.sha256`.
 
 - Open: no metal-only fix has been tried on the spare cells, the partition's hold of +0.065 ns, the top's view offset (found again after any change to either tree), and the still ungated timeline accumulators and stream data. See [Release 1.3](doc/release-1.3.rst), Open and known weak.
 
@@ -63,7 +63,7 @@ The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the open tools of the machine
 | `make handoff` | the views of both sets in `build/handoff/`, with an SDC for each mode and corner, a manifest and the SDC read-back |
 | `make bench [SET=eqam16]` | the top-level testbench in the simulator (`make bench-part` for the partition bench) |
 
-The landing checks are `.ci/run`, which installs pytest (and the KLayout module where Python lacks it) and runs `make ci`: the model tests, the sign-off groups lock, design and bench of every level with coverage and mutants at the tops, and for each build synthesis to placement with equivalence, early sign-off and the floorplan, scan and reset checks, with the spare cell self-tests for the derivative. Release 1.0's synthesized netlists are compared with their record (`make check-release-netlists`). Its bench, coverage and mutants run only when those netlists, or the files and tools that these groups read (`make check-release-function-inputs`), differ from their records, and after they pass on a changed input `make release-function-record` renews the second record ([CI running time](runs/2026-12-27-ci-time.rst)).
+The landing checks are `.ci/run`, which installs pytest (and the KLayout module where Python lacks it) and runs `make ci`: the model tests, the sign-off groups lock and design of every level, and for each build synthesis to placement with equivalence, early sign-off and the floorplan, scan and reset checks, with the spare cell self-tests for the derivative. The top after ECO 1 is built as its patched copy (`make SET=eqam16 eco1-sources`) and runs bench, coverage and mutants too, but not its layout, which starts from release 1.3's routed top. The synthesized netlists of releases 1.0 and 1.3 are compared with their records (`make check-release-netlists`, with `SET=eqam16` for release 1.3). A released level's bench, and a released top's coverage and mutants, run only when those netlists, or the files and tools that these groups read (`make check-release-function-inputs`), differ from their records, and after they pass on a changed input `make release-function-record` renews the second record ([CI running time](runs/2026-12-27-ci-time.rst), [CI with ECO 1](runs/2026-12-27-ci-eco1.rst)).
 
 Releases 1.0 and 1.3 are rebuilt from this checkout by `make signoff`, which compares each build's final DEF and GDS by SHA-256 with its release record, `runs/release-1.0.sha256` for `SET=eqam` and `runs/release-1.3.sha256` for `SET=eqam16` (`make check-release`). Releases 1.1 and 1.2 are rebuilt from their own commits, b8c9afb and 1214253.
 
