@@ -46,14 +46,14 @@ The function record was written by ``make release-function-record SET=eqam16`` o
 Results
 -------
 
-CI ran on a clean clone of 1f2acfb with an empty home and ``CI=true``, with ``shared/`` beside the clone for the lock check. It passed in 1,278 s::
+CI ran twice on clean clones with an empty home and ``CI=true``, with ``shared/`` beside the clone for the lock check, first on 1f2acfb and then on 2b7719b, which adds only this record and the README. Both passed. The second run ended::
 
-    step eqam16_eco1_signoff_bench: pass (1056 s)
-    step eqam16_eco1_signoff_mutants: pass (1255 s)
+    step eqam16_eco1_signoff_bench: pass (933 s)
+    step eqam16_eco1_signoff_mutants: pass (1140 s)
     step withdrawn: pass (3 s)
     35 passed, 0 failed, 5 skipped
 
-The five skipped steps are the long function groups of releases 1.0 and 1.3. Other sign-off and layout runs were using the machine, whose load was 17.3 when CI started. Sampled every 10 s and counting CI's own processes, it averaged 24.1 and peaked at 33.1.
+The five skipped steps are the long function groups of releases 1.0 and 1.3. Other sign-off and layout runs were using the machine during both runs. Its load was sampled every 10 s and counts CI's own processes.
 
 .. list-table::
    :header-rows: 1
@@ -61,47 +61,65 @@ The five skipped steps are the long function groups of releases 1.0 and 1.3. Oth
    * - Step
      - d5711c8 (s)
      - 1f2acfb (s)
+     - 2b7719b (s)
    * - ECO's patched copy
      - n/a
+     - 10
      - 10
    * - ``eqam16_top_eco1`` lock, design, mutants
      - n/a
      - 1,255 (from 14 s)
+     - 1,140 (from 15 s)
    * - ``eqam16_top_eco1`` bench, coverage
      - n/a
      - 1,056 (from 206 s)
+     - 933 (from 195 s)
    * - ``eqam16_top`` lock, design, mutants
      - 1,273
+     - 4 (lock, design)
      - 4 (lock, design)
    * - ``eqam16_top`` bench, coverage
      - 876
      - skipped
+     - skipped
    * - ``eqam16_part`` lock, design, bench
      - 348
+     - 3 (lock, design)
      - 3 (lock, design)
    * - ``eqam_top`` and ``eqam_part`` lock, design
      - 7
      - 6
+     - 6
    * - derivative top's synthesis, with the partition's route and views
      - 118
      - 134
+     - 116
    * - release 1.0 top's synthesis, with the partition's route and views
      - 58
      - 94
+     - 85
    * - early sign-off, four levels
      - 109
      - 113
+     - 107
    * - other layout steps of both builds, with the netlist comparisons
      - 58
      - 86
+     - 76
    * - model tests, library set, withdrawn macros
      - 12
      - 13
+     - 15
    * - whole run
      - 1,281
      - 1,278
+     - 1,164
+   * - load at the start, mean, highest
+     - not sampled
+     - 17.3, 24.1, 33.1
+     - 3.5, 24.3, 38.0
 
-The run of d5711c8 is the landing run of :doc:`2026-12-27-ci-time`, and its load was not sampled. The derivative's layout lane now ends at 273 s and release 1.0's lane at 206 s before the ECO's bench. The ECO level's mutants are the longest chain, from 14 to 1,269 s, and its bench and coverage end 8 s before them. Bench alone took 1,038 s, although its runs took 57 s in all, because the top's models were compiled on a busy machine. CI therefore stays about 80 s over the 20-minute aim, as it was before the ECO level was added.
+The run of d5711c8 is the landing run of :doc:`2026-12-27-ci-time`. The derivative's layout lane now ends at 244 to 273 s, and release 1.0's lane reaches the ECO's bench at 195 to 206 s. The ECO level's mutants are the longest chain, and its bench and coverage end 27 s and 8 s before them. Bench alone took 909 and 1,038 s, although its runs took 54 and 57 s in all, because the top's models were compiled on a busy machine. The first run ended 78 s over the 20-minute aim and the second 36 s under it, so CI stays as near the aim as before the ECO level was added.
 
 Left out and unchecked
 ----------------------

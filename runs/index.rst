@@ -235,7 +235,7 @@ One row for each run that decided something. Slack is the worst over the corners
      - 384,693
    * - :doc:`2026-12-27-ci-eco1`
      - part / top, both builds, eqam16 top after ECO 1
-     - ``make ci`` on a clean clone with the ECO level's lock, design, bench, coverage and mutants, and release 1.3's long function groups left out while its netlists and function inputs equal their new records (1,281 s before, 1,278 s after)
+     - ``make ci`` on a clean clone with the ECO level's lock, design, bench, coverage and mutants, and release 1.3's long function groups left out while its netlists and function inputs equal their new records (1,281 s before, 1,278 and 1,164 s after)
      - n/a
      - n/a
      - n/a
