@@ -29,6 +29,21 @@ eqam16_top,setup_slack_ns,2.02854
 eqam16_top,synth_cells,12665
 eqam16_top,timed_endpoints,25798
 eqam16_top,wire_length_um,1.46183e+06
+eqam16_top_eco1,bench_latency_constant_symbols,9.214
+eqam16_top_eco1,bench_rs_cycles_per_symbol,3.0002
+eqam16_top_eco1,cell_area_um2,384693
+eqam16_top_eco1,core_area_um2,9.3731e+06
+eqam16_top_eco1,die_area_um2,9.3731e+06
+eqam16_top_eco1,excepted_endpoints,13229
+eqam16_top_eco1,exceptions,11
+eqam16_top_eco1,hold_slack_ns,0.097269
+eqam16_top_eco1,max_delays_ns,29.523
+eqam16_top_eco1,period_ns,9.523
+eqam16_top_eco1,power_mw,56.6217
+eqam16_top_eco1,setup_slack_ns,2.02854
+eqam16_top_eco1,synth_cells,12647
+eqam16_top_eco1,timed_endpoints,25798
+eqam16_top_eco1,wire_length_um,1.46318e+06
 eqam_part,bench_latency_constant_symbols,9.214
 eqam_part,bench_rs_cycles_per_symbol,3.0004
 eqam_part,cell_area_um2,315245
