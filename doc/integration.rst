@@ -3,7 +3,7 @@ Alturas-EQAM integration
 
 The encoder bank goes into the chip as one hard block, ``eqam_top``. It holds the four copies of the partition ``eqam_part`` in one column between a west and an east strip of top-level logic, and it carries its own TopMetal2 supply straps, which are also its supply pins. This page gives what the chip needs to place, feed, clock, reset and test the block. The ports, registers and their rules are in :doc:`interface`, and the floorplan of both levels is in :doc:`floorplan`.
 
-Every figure comes from the runs of release 1.0, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of the release commit, and each table names the check or run that gave it (see `Runs cited`_). The hand-off SDC files and their read-back are those of release 1.3, whose writer serves both builds. The last sections give the sixteen-channel derivative, ``eqam16_top``, at release 1.3, with the figures of release 1.3's runs, its spare cells and the fill that the chip must add. A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout.
+Every figure comes from the runs of release 1.0, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of the release commit, and each table names the check or run that gave it (see `Runs cited`_). The hand-off SDC files and their read-back are those of release 1.3, whose writer serves both builds. The last sections give the sixteen-channel derivative, ``eqam16_top``, at release 1.3, with the figures of release 1.3's runs, its spare cells and the fill that the chip must add, and then release 1.4, the same top after metal-only ECO 1. A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout.
 
 Views
 -----
