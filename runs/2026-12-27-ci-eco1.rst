@@ -121,6 +121,11 @@ The five skipped steps are the long function groups of releases 1.0 and 1.3. Oth
 
 The run of d5711c8 is the landing run of :doc:`2026-12-27-ci-time`. The derivative's layout lane now ends at 244 to 273 s, and release 1.0's lane reaches the ECO's bench at 195 to 206 s. The ECO level's mutants are the longest chain, and its bench and coverage end 27 s and 8 s before them. Bench alone took 909 and 1,038 s, although its runs took 54 and 57 s in all, because the top's models were compiled on a busy machine. The first run ended 78 s over the 20-minute aim and the second 36 s under it, so CI stays as near the aim as before the ECO level was added.
 
+The landing candidate
+---------------------
+
+CI passed again on a clean clone of c553bd9, the merge that brought these lanes to main, with an empty home, in 1,071 s (35 steps passed, 5 skipped on their records), while the clean ``make signoff`` of release 1.4 ran beside it. The ECO level's mutants took 1,048 s and its bench and coverage 833 s.
+
 Left out and unchecked
 ----------------------
 
