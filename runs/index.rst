@@ -242,3 +242,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - n/a
      - n/a
      - n/a
+   * - :doc:`2026-12-27-release-1.4`
+     - eqam16 part / top after ECO 1
+     - release 1.4: ``make signoff`` of all five levels (in two invocations in one clean checkout of 3332292), ``make handoff`` and ``make release-1.4``, SIGNOFF PASS at every level and at the release bars, read-back within 5 ps
+     - +0.545 / +2.029
+     - 0 / 0
+     - +0.065 / +0.097
+     - 0 / 0
+     - 0 / 0
+     - 404,471 / 384,693
