@@ -367,7 +367,7 @@ From release 1.4 the top rejects a strobe increment above ``0x0FFF_FFFF`` (:doc:
 
 We take the bound at 2^28 in ``CH_INCR``, 2^28 x 105 MHz / 2^32 = 6.5625 Msymbol/s, and accept every value below it. Four 256-QAM channels at the bound need 4 x 6.5625 x 1.0852 = 28.5 million RS symbols a second, 81% of the encoder's turns, which leaves 19% of the turns as margin, and 3.69 cycles per RS symbol, inside the budget of four. C is 160 core cycles, which is 10.0 symbol periods at the bound and reaches the limit of 16 only at 10.5 Msymbol/s. The bound lies above the throughput run's 6.047 Msymbol/s, so the encoder's budget case can still be configured. A power of two keeps the check to an OR of ``CH_INCR[31:28]`` in the AHB slave, a few gates and no flop.
 
-Releases 1.0 to 1.3 accept any increment. A partition asked for more RS symbols than its encoder serves keeps taking a beat at every request of the lead timeline, with no back-pressure, so a channel's six-entry beat buffer overflows and a store overwrites the entry being read. Wrong data is then encoded and sent at the right time. Later the channel's label FIFO runs empty, and an output strobe without a label sends the old label again, after which every label of the channel leaves one symbol period late and its C moves with no sign at the ports. With four 256-QAM channels this starts near 8 Msymbol/s, and one channel beside three at 5.36 Msymbol/s goes over above about 16 Msymbol/s. Above 10.5 Msymbol/s C exceeds 16 symbol periods even while the encoder keeps up. These releases are left as they are, and a configuration for them must keep every channel at or below the bound.
+Releases 1.0 to 1.3 accept any increment. A partition asked for more RS symbols than its encoder serves keeps taking a beat at every request of the lead timeline, with no back-pressure, so a channel's six-entry beat buffer overflows and a store overwrites the entry being read. Wrong data is then encoded and sent at the right time. The channel's label FIFO also runs empty, and an output strobe without a label sends the old label again, after which every label of the channel leaves one symbol period late and its C moves with no sign at the ports. With four 256-QAM channels this starts near 8 Msymbol/s, and one channel beside three at 5.36 Msymbol/s goes over above about 16 Msymbol/s. Above 10.5 Msymbol/s C exceeds 16 symbol periods even while the encoder keeps up. These releases are left as they are, and a configuration for them must keep every channel at or below the bound.
 
 Output stage
 ------------
