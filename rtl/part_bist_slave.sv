@@ -30,10 +30,14 @@ module part_bist_slave
 
   assign low_half = (bist_addr < 10'd512);
 
+  // A_BIST_EN has no reset. A core reset clears the memory enables and bist_en at once, so
+  // A_BIST_EN falls on the next edge and the SRAMs keep their idle cycle before the change.
+  always_ff @(posedge clk)
+    sram_bist_en <= bist_en;
+
   // the data value has one register per SRAM to split the fan-out
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      sram_bist_en <= 1'b0;
       bank_men     <= '0;
       ctx_men      <= 1'b0;
       sram_wen     <= 1'b0;
@@ -41,7 +45,6 @@ module part_bist_slave
       sram_addr    <= '0;
       sram_value   <= '0;
     end else begin
-      sram_bist_en <= bist_en;
       bank_men     <= {CHANNELS{bist_en && bist_valid}};
       ctx_men      <= bist_en && bist_valid && low_half;
       sram_wen     <= bist_write;
