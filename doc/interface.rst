@@ -137,7 +137,7 @@ Requests that meet
    * - several channels ready in one cycle
      - the mux chooses the order. Each beat keeps its own deadline
    * - a channel disabled in the cycle its beat is presented
-     - the beat is not taken if the ready has already fallen in that cycle. The enable reaches the port a fixed number of cycles after the register write, so the order against a beat is free
+     - the beat is not taken if the ready has already fallen in that cycle. The enable reaches the port a fixed number of cycles after the register write, so the order against a beat is free. Beats taken in the last two cycles before the ready falls are dropped with the slot and not counted
    * - a deadline in the cycle the beat is presented
      - the beat is taken if ready is high in that cycle. Ready falls on the deadline's edge
    * - core reset during a beat
@@ -146,7 +146,7 @@ Requests that meet
 Symbol port
 -----------
 
-``sym_stb[c]`` pulses once for every label of channel ``c``, at the channel's strobe rate. ``sym_data`` for that channel changes only with its strobe. The first strobe after the channel starts carries label 0. Strobes stop while the channel is disabled and while the core is in reset.
+``sym_stb[c]`` pulses once for every label of channel ``c``, at the channel's strobe rate. ``sym_data`` for that channel changes only with its strobe. A core reset clears it to 0. The first strobe after the channel starts carries label 0. Strobes stop while the channel is disabled and while the core is in reset.
 
 AHB-Lite slave
 --------------
@@ -188,7 +188,7 @@ Register map
      - ``BIST_RESULT``
      - RO, core
      - 0
-     - bits ``5p+4:5p`` fail flags of partition ``p`` (see below), bit 31 ``DONE``
+     - bits ``5p+4:5p`` fail flags of partition ``p`` (see below), bit 31 ``DONE``. ``START`` clears it, so ``DONE`` reads 0 until the run ends
    * - 0x020 + 8p
      - ``PERF_BUSY[p]``
      - RO, core
@@ -229,6 +229,8 @@ Register map
      - RO, core
      - 0
      - beats taken and discarded, 16 bits, wrapping
+
+Bits that the table does not name read as 0 and are ignored on writes. A ``BIST_CTRL`` write with ``START`` = 0 does nothing.
 
 The channel blocks at 0x100 and 0x200 have room for 16 channels, ``c`` = 0 to 15. The derivative maps all 16. Release 1.0 maps ``c`` = 0 to 11, and the blocks of channels 12 to 15 are unmapped addresses.
 
@@ -285,7 +287,7 @@ A channel's configuration can be changed only while its ``ENABLE`` reads 0. The 
 
 The bound of ``CH_INCR`` is 6.5625 Msymbol/s less one step, where four 256-QAM channels of a partition use 81% of its encoder (:doc:`spec`, Rate bound). A write of ``0x0FFF_FFFF`` is accepted and a write of ``0x1000_0000`` ends with ERROR and leaves the register as it was, like a ``CH_CTRL`` write with a ``DEPTH`` of 5 to 7. From release 1.4 no configuration can ask a partition for more than it serves, so its behaviour beyond the bound cannot be reached. Releases 1.0 to 1.3 accept any value. Above the bound their partitions can overwrite a beat that is still being encoded and send a stale label, which moves the channel's C without any sign at the ports, so software for those releases must keep every ``CH_INCR`` at or below ``0x0FFF_FFFF``.
 
-Each accepted write of ``CH_CTRL`` or ``CH_INCR`` starts a crossing of that channel's whole configuration. If a crossing is still in flight, the write waits with ``ahb_hreadyout`` low until it has been acknowledged, then updates the register and starts its own. A write is therefore never seen by the core before the writes that precede it, and disable, reconfigure and enable written back to back reach the core as three changes in order. An accepted ``BIST_CTRL.START`` waits for a crossing in flight in the same way. Such a write has at most 9 wait states in all.
+Each accepted write of ``CH_CTRL`` or ``CH_INCR`` starts a crossing of that channel's whole configuration. If a crossing is still in flight, the write waits with ``ahb_hreadyout`` low until it has been acknowledged, then updates the register and starts its own. A core read's handshake counts as a crossing in flight. A write is therefore never seen by the core before the writes that precede it, and disable, reconfigure and enable written back to back reach the core as three changes in order. An accepted ``BIST_CTRL.START`` waits for a crossing in flight in the same way. Such a write has at most 9 wait states in all.
 
 Accesses during a crossing or a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +330,7 @@ Resets
      - every channel stops, ``st_ready`` and ``sym_stb`` fall at once, counters and BIST results clear. When it ends, the registers cross again and every enabled channel restarts from label 0 with a fill pass
    * - ``hresetn`` alone
      - 3 ``hclk`` cycles and 8 ``core_clk`` cycles
-     - the registers return to their reset values, so every channel is disabled. The core shadows and counters clear at once, and the channels stop
+     - the registers return to their reset values, so every channel is disabled. The core shadows and counters clear at once, and the channels stop. A BIST run stops and ``BIST_RESULT`` clears
    * - both
      - the longer of the two
      - as both

@@ -272,7 +272,7 @@ A checked beat is forwarded to its partition unchanged.
 Deadlines and null packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A request must be answered within 32 cycles of the moment its ready began, which is the cycle the request arrived or the cycle the previous beat of that channel was taken, whichever is later. If the beat at position 0 misses its deadline, the channel runs dry. Its ready falls, the slot becomes a null packet and the NULL counter counts it. The channel stays aligned, and the mux's held beat is taken at the next slot. If a beat at positions 1 to 46 misses its deadline, the rest of the slot is fill and the channel resynchronizes.
+A request must be answered within 32 cycles of the moment its ready began, which is the cycle the request arrived or the cycle after the previous beat of that channel was taken, whichever is later. If the beat at position 0 misses its deadline, the channel runs dry. Its ready falls, the slot becomes a null packet and the NULL counter counts it. The channel stays aligned, and the mux's held beat is taken at the next slot. If a beat at positions 1 to 46 misses its deadline, the rest of the slot is fill and the channel resynchronizes.
 
 A null packet is the beat 0x471FFF10 (sync, PID 0x1FFF, payload only) followed by 46 beats of 0xFFFFFFFF. A fill beat is 0xFFFFFFFF.
 
@@ -351,7 +351,7 @@ Fill pass
 
 When a channel is enabled, its bank is written with zeros in all 1,024 words and its 128 context words are cleared, using cycles that no other channel's turn uses. Then the lead timeline starts. The interleaver's contents and pointers are therefore defined, and the model starts from zeros too.
 
-The bank fill takes one word per turn, so it lasts 1,024 turns and outlasts the context clear. Every partition counts its turns from the release of the core reset, so all channels started after one core reset put their label 0 on the same phase of the three-cycle turn. The testbench checks this phase on every channel.
+The bank fill takes one word per turn, so it lasts 1,024 turns and outlasts the context clear. Every partition counts its turns from the release of the core reset, so all channels started after one core reset start their timelines on the same phase of the three-cycle turn. The testbench checks this phase on every channel.
 
 Encoder turn
 ------------
