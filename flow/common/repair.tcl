@@ -20,11 +20,32 @@ proc keep_port_buffers {} {
   return $kept
 }
 
+# Hold repair once put a delay cell between a port and its buffer, so the nets from the ports to
+# their buffers are held for the repairs and let go afterwards, when antenna repair may add diodes.
+proc hold_port_nets {} {
+  set held {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$net isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+        break
+      }
+    }
+  }
+  return $held
+}
+
 # Setup in both modes, then hold in both. Shift mode matters for setup as well as hold: with
 # test_mode high, rst_n bypasses the reset synchronizers and reaches every register under its
 # set_max_delay. The session ends in the functional mode.
 proc repair_both_modes {hold_margin} {
   keep_port_buffers
+  set held [hold_port_nets]
   repair_timing -setup
   read_constraints shift
   repair_timing -setup
@@ -33,4 +54,7 @@ proc repair_both_modes {hold_margin} {
   read_constraints shift
   repair_timing -hold -hold_margin $hold_margin
   read_constraints func
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
 }
