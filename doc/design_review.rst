@@ -40,7 +40,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - 6
      - An AHB read of core state during a core reset waits forever for a handshake.
      - high
-     - Any access to core state during a core reset ends at once with ERROR, also one already waiting.
+     - Any access to core state during a core reset ends with ERROR, also one already waiting, except a read that the core has already answered, which may end OKAY with the value sampled before the reset.
      - AHB reads in every cycle of a core reset and in the first cycle after it
    * - 7
      - A write in the first cycle after ``hresetn`` rises is lost behind a two-flop release.

@@ -208,7 +208,7 @@ Register map
      - ``CH_INCR[c]``
      - RW
      - 0
-     - strobe increment: the symbol rate is ``INCR * 105 MHz / 2^32``, at most ``0x0FFF_FFFF`` from release 1.4
+     - strobe increment: the symbol rate is ``INCR * 105 MHz / 2^32``, at most ``0x0FFF_FFFF``
    * - 0x200 + 16c
      - ``CH_NULL[c]``
      - RO, core
@@ -278,14 +278,14 @@ A channel's configuration can be changed only while its ``ENABLE`` reads 0. The 
      - rejected with ERROR, nothing changes
    * - write ``CH_INCR[c]`` while ``ENABLE`` = 1
      - rejected with ERROR
-   * - write ``CH_INCR[c]`` above ``0x0FFF_FFFF`` (release 1.4)
+   * - write ``CH_INCR[c]`` above ``0x0FFF_FFFF``
      - rejected with ERROR, nothing changes
    * - write ``CH_CTRL[c]`` with ``ENABLE`` = 1 while BIST is busy
      - rejected with ERROR
    * - write ``BIST_CTRL.START`` while any ``ENABLE`` = 1, BIST is busy or the core is in reset
      - rejected with ERROR
 
-The bound of ``CH_INCR`` is 6.5625 Msymbol/s less one step, where four 256-QAM channels of a partition use 81% of its encoder (:doc:`spec`, Rate bound). A write of ``0x0FFF_FFFF`` is accepted and a write of ``0x1000_0000`` ends with ERROR and leaves the register as it was, like a ``CH_CTRL`` write with a ``DEPTH`` of 5 to 7. From release 1.4 no configuration can ask a partition for more than it serves, so its behaviour beyond the bound cannot be reached. Releases 1.0 to 1.3 accept any value. Above the bound their partitions can overwrite a beat that is still being encoded and send a stale label, which moves the channel's C without any sign at the ports, so software for those releases must keep every ``CH_INCR`` at or below ``0x0FFF_FFFF``.
+The bound of ``CH_INCR`` is 6.5625 Msymbol/s less one step, where four 256-QAM channels of a partition use 81% of its encoder (:doc:`spec`, Rate bound). A write of ``0x0FFF_FFFF`` is accepted and a write of ``0x1000_0000`` ends with ERROR and leaves the register as it was, like a ``CH_CTRL`` write with a ``DEPTH`` of 5 to 7. No configuration can therefore ask a partition for more than its encoder serves, in either build.
 
 Each accepted write of ``CH_CTRL`` or ``CH_INCR`` starts a crossing of that channel's whole configuration. If a crossing is still in flight, the write waits with ``ahb_hreadyout`` low until it has been acknowledged, then updates the register and starts its own. A core read's handshake counts as a crossing in flight. A write is therefore never seen by the core before the writes that precede it, and disable, reconfigure and enable written back to back reach the core as three changes in order. An accepted ``BIST_CTRL.START`` waits for a crossing in flight in the same way. Such a write has at most 9 wait states in all.
 

@@ -363,11 +363,11 @@ The budget is at most four cycles per RS symbol, and its hardest case is a parti
 Rate bound
 ----------
 
-From release 1.4 the top rejects a strobe increment above ``0x0FFF_FFFF`` (:doc:`interface`, Configuration rules). The bound comes from the encoder. One RS symbol per three-cycle turn is 35 million RS symbols a second at 105 MHz, and a 256-QAM channel needs 11,264 / 10,380 = 1.0852 RS symbols per symbol period. Four 256-QAM channels in one partition therefore fill every turn at 35 x 10,380 / (4 x 11,264) = 8.06 Msymbol/s each. A channel is kept well below that, because the lead's 34 cycles of margin and the label FIFOs absorb only short bursts of turns lost to the other channels.
+The top rejects a strobe increment above ``0x0FFF_FFFF`` (:doc:`interface`, Configuration rules). The bound comes from the encoder. One RS symbol per three-cycle turn is 35 million RS symbols a second at 105 MHz, and a 256-QAM channel needs 11,264 / 10,380 = 1.0852 RS symbols per symbol period. Four 256-QAM channels in one partition therefore fill every turn at 35 x 10,380 / (4 x 11,264) = 8.06 Msymbol/s each. A channel is kept well below that, because the lead's 34 cycles of margin and the label FIFOs absorb only short bursts of turns lost to the other channels.
 
 We take the bound at 2^28 in ``CH_INCR``, 2^28 x 105 MHz / 2^32 = 6.5625 Msymbol/s, and accept every value below it. Four 256-QAM channels at the bound need 4 x 6.5625 x 1.0852 = 28.5 million RS symbols a second, 81% of the encoder's turns, which leaves 19% of the turns as margin, and 3.69 cycles per RS symbol, inside the budget of four. C is 160 core cycles, which is 10.0 symbol periods at the bound and reaches the limit of 16 only at 10.5 Msymbol/s. The bound lies above the throughput run's 6.047 Msymbol/s, so the encoder's budget case can still be configured. A power of two keeps the check to an OR of ``CH_INCR[31:28]`` in the AHB slave, a few gates and no flop.
 
-Releases 1.0 to 1.3 accept any increment. A partition asked for more RS symbols than its encoder serves keeps taking a beat at every request of the lead timeline, with no back-pressure, so a channel's six-entry beat buffer overflows and a store overwrites the entry being read. Wrong data is then encoded and sent at the right time. The channel's label FIFO also runs empty, and an output strobe without a label sends the old label again, after which every label of the channel leaves one symbol period late and its C moves with no sign at the ports. With four 256-QAM channels this starts near 8 Msymbol/s, and one channel beside three at 5.36 Msymbol/s goes over above about 16 Msymbol/s. Above 10.5 Msymbol/s C exceeds 16 symbol periods even while the encoder keeps up. These releases are left as they are, and a configuration for them must keep every channel at or below the bound.
+The twelve-channel build has the same bound, so its three channels of a partition use at most 61% of the turns.
 
 Output stage
 ------------
@@ -386,7 +386,7 @@ The crossing has one change in flight at a time. A write to a channel's configur
 BIST
 ----
 
-A March C- sequencer in the top, in the ``core_clk`` domain, broadcasts operations (address, write or read, data value) to a BIST slave in each partition. The slave applies them to its ``CHANNELS`` banks and the context SRAM (four SRAMs in release 1.0 and five in the derivative) through their BIST ports, compares read data with the expected word one cycle later, and keeps a sticky fail flag for each SRAM. Addresses 512 and above are applied to the banks only. The sequencer leaves at least one idle cycle before and after ``A_BIST_EN`` changes, as the SRAM requires. BIST runs only while every channel is disabled.
+A March C- sequencer in the top, in the ``core_clk`` domain, broadcasts operations (address, write or read, data value) to a BIST slave in each partition. The slave applies them to its ``CHANNELS`` banks and the context SRAM (four SRAMs in release 1.0 and five in the derivative) through their BIST ports, compares read data with the expected word one cycle later, and keeps a sticky fail flag for each SRAM. Addresses 512 and above are applied to the banks only. The sequencer leaves at least one idle cycle before and after ``A_BIST_EN`` changes, as the SRAM requires. A core reset in the middle of a run clears the memory enables at once and ``A_BIST_EN`` one cycle later, so the idle cycle holds then too. BIST runs only while every channel is disabled.
 
 Clock gating
 ------------
