@@ -3,14 +3,14 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
-.PHONY: help all tech synth sdc-check equiv layout signoff signoff-set release release-1.4 ci check-withdrawn FORCE
+.PHONY: help all tech synth sdc-check equiv layout signoff signoff-set release ci check-withdrawn FORCE
 
 BUILD := build
 TECH_DIR := $(BUILD)/tech
 PYTHON ?= python3
 
 # build set
-# eqam is release 1.0 (three channels a partition), eqam16 the sixteen-channel derivative. The levels
+# eqam is the twelve-channel build (three channels a partition), eqam16 the sixteen-channel derivative. The levels
 # take the set's name, and outputs that belong to no level go to SET_DIR.
 SET ?= eqam
 ifeq ($(filter $(SET),eqam eqam16),)
@@ -53,8 +53,6 @@ SIGNOFF_SCRIPTS := check-withdrawn check-floorplan-part check-floorplan-top scan
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
-# each ECO's own steps, which read the levels' results
-include $(sort $(wildcard eco/*/*.mk))
 
 define layout_placeholder
 .PHONY: $(1)
@@ -78,14 +76,13 @@ ci:
 # stops the run before the partition is signed off.
 SIGNOFF_JOBS ?= 12
 
-# Both sets, each with its layout compared with its release's: release 1.0, then the derivative.
+# Both sets, each with its layout compared with its release's: the twelve-channel build, then the
+# derivative.
 signoff:
 	$(MAKE) SET=eqam signoff-set
 	$(MAKE) SET=eqam check-release check-release-selftest
 	$(MAKE) SET=eqam16 signoff-set
 	$(MAKE) SET=eqam16 check-release check-release-selftest
-	$(MAKE) SET=eqam16 eco1-signoff
-	$(MAKE) SET=eqam16 check-release-1.4
 
 signoff-set: all
 	$(MAKE) check-supply-points
@@ -98,12 +95,6 @@ release:
 	$(MAKE) check-supply-points
 	signoff run signoff/$(PART).toml -j $(SIGNOFF_JOBS) --release
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --release
-
-# release 1.4: release 1.3's partition and the top after ECO 1
-release-1.4:
-	$(MAKE) SET=eqam16 check-supply-points
-	signoff run signoff/eqam16_part.toml -j $(SIGNOFF_JOBS) --release
-	signoff run signoff/eqam16_top_eco1.toml -j $(SIGNOFF_JOBS) --release
 
 help:
 	@echo "make all                rebuild every result from the committed files"
@@ -125,5 +116,4 @@ help:
 	@echo "make ci                 the landing checks"
 	@echo "make signoff            rebuild everything and run sign-off on both levels"
 	@echo "make release            sign-off of both levels with the release bars, after make signoff"
-	@echo "make release-1.4        the release bars on release 1.3's partition and the top after ECO 1"
-	@echo "make check-release      the set's final DEF and GDS against its release's SHA-256 (1.0 for eqam, 1.2 for eqam16)"
+	@echo "make check-release      the set's final DEF and GDS against release 1.5's SHA-256 (make release-record writes it)"

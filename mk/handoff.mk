@@ -147,12 +147,11 @@ $(HANDOFF_DIR)/MANIFEST$(HANDOFF_SUFFIX).sha256: $(HANDOFF_FILES) $(HANDOFF_WORK
 	@$(PYTHON) scripts/handoff.py manifest --out $@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)) \
 	  --expect $(HANDOFF_FILES)
 
-# Both sets, release 1.0 first. make signoff checks the build for the withdrawn SRAM before the
+# Both sets, the twelve-channel build first. make signoff checks the build for the withdrawn SRAM before the
 # hand-off exists, so each set's hand-off checks the hand-off folder once it is complete.
 handoff:
 	$(MAKE) SET=eqam handoff-set
 	$(MAKE) SET=eqam16 handoff-set
-	$(MAKE) SET=eqam16 eco1-handoff
 
 handoff-set: $(HANDOFF_DIR)/MANIFEST$(HANDOFF_SUFFIX).sha256 $(HANDOFF_DIR)/readback$(HANDOFF_SUFFIX).txt \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/signoff_spef.txt)

@@ -2,12 +2,12 @@
 
 .PHONY: check-release check-release-selftest
 
-# the release of each set; releases 1.1 and 1.2 (runs/release-1.1.sha256, runs/release-1.2.sha256) are rebuilt
-# from their own commits, b8c9afb and 1214253
-RELEASE_NAME_eqam := 1.0
-RELEASE_NAME_eqam16 := 1.3
-RELEASE_NAME := $(RELEASE_NAME_$(SET))
-RELEASE_HASHES := runs/release-$(RELEASE_NAME).sha256
+# Both sets are release 1.5. Releases 1.0 to 1.4 are rebuilt from their own commits: 1.0 at
+# 64d3340, 1.1 at b8c9afb, 1.2 at 1214253, 1.3 at a9e25c9 and 1.4 (ECO 1 and its level) at 4b2657c,
+# against runs/release-1.0.sha256 to runs/release-1.4.sha256.
+RELEASE_NAME := 1.5
+RELEASE_TAG := $(RELEASE_NAME)-$(SET)
+RELEASE_HASHES := runs/release-$(RELEASE_TAG).sha256
 RELEASE_CHECK := $(SET_DIR)/checks/release
 
 # $(call compare_release,LIST,BUILD_ROOT): the command, which exits 1 on any file that differs
@@ -30,19 +30,11 @@ check-release-selftest: $(BUILD)/$(PART)/layout/6_final.def
 	@cat $(RELEASE_CHECK)/run.log
 	@echo "check-release-selftest: a changed DEF of $(PART) fails against $(RELEASE_HASHES)"
 
-# Release 1.4 is the top after ECO 1 on release 1.3's partition, whose own files check-release
-# compares with release 1.3's.
-.PHONY: check-release-1.4
-check-release-1.4: $(BUILD)/eqam16/eco1/eqam16_top/layout/6_final.gds
-	@$(call compare_release,runs/release-1.4.sha256,$(BUILD)) \
-	    || { echo "check-release-1.4: release 1.4's layout differs from runs/release-1.4.sha256" >&2; exit 1; }
-	@echo "check-release-1.4: every file of runs/release-1.4.sha256 is byte-identical to release 1.4's"
-
 # Each release's synthesized netlists, compared on every landing, so that a change of a shared file
-# that reaches a released layout fails within minutes and not only in the whole rebuild. Release 1.3's
-# record holds the netlists that its final DEF and GDS were laid out from.
+# that reaches a released layout fails within minutes and not only in the whole rebuild. The record
+# holds the netlists that the release's final DEF and GDS were laid out from.
 .PHONY: check-release-netlists
-RELEASE_NETLISTS := runs/release-$(RELEASE_NAME)-netlists.sha256
+RELEASE_NETLISTS := runs/release-$(RELEASE_TAG)-netlists.sha256
 
 check-release-netlists: $(BUILD)/$(PART)/synth/$(PART).v $(BUILD)/$(TOP)/synth/$(TOP).v
 	@$(call compare_release,$(RELEASE_NETLISTS),$(BUILD)) \
@@ -53,7 +45,7 @@ check-release-netlists: $(BUILD)/$(PART)/synth/$(PART).v $(BUILD)/$(TOP)/synth/$
 # show, so CI leaves these groups out only while both the netlists and these inputs equal their
 # records. The record is written only after the groups have passed on the inputs that it lists.
 .PHONY: check-release-function-inputs release-function-record
-RELEASE_FUNCTION_RECORD := runs/release-$(RELEASE_NAME)-function-inputs.txt
+RELEASE_FUNCTION_RECORD := runs/release-$(RELEASE_TAG)-function-inputs.txt
 RELEASE_FUNCTION_CONFIGS := signoff/$(TOP).toml signoff/$(PART).toml
 RELEASE_TOP_GROUPS := lock,design,bench,coverage,mutants
 RELEASE_PART_GROUPS := lock,design,bench
@@ -70,3 +62,14 @@ release-function-record:
 	$(PYTHON) scripts/function_inputs.py --check $(RELEASE_FUNCTION_CHECK)/inputs.txt $(RELEASE_FUNCTION_CONFIGS)
 	{ echo "# Release $(RELEASE_NAME)'s function groups ($(RELEASE_TOP_GROUPS) of $(TOP), $(RELEASE_PART_GROUPS) of $(PART)) passed on these tools and files; written by make release-function-record SET=$(SET)"; \
 	  cat $(RELEASE_FUNCTION_CHECK)/inputs.txt; } > $(RELEASE_FUNCTION_RECORD)
+
+# Both records of a set, written from the build that the release was signed off on.
+.PHONY: release-record
+release-record: $(BUILD)/$(PART)/layout/6_final.gds $(BUILD)/$(TOP)/layout/6_final.gds
+	{ echo "# SHA-256 of release $(RELEASE_NAME)'s final layouts of $(SET), from the layout of commit $$(git rev-parse --short HEAD),"; \
+	  echo "# written by make release-record SET=$(SET) and read by make check-release SET=$(SET)"; \
+	  cd $(BUILD)/.. && sha256sum $(notdir $(BUILD))/$(PART)/layout/6_final.def $(notdir $(BUILD))/$(PART)/layout/6_final.gds \
+	      $(notdir $(BUILD))/$(TOP)/layout/6_final.def $(notdir $(BUILD))/$(TOP)/layout/6_final.gds; } > $(RELEASE_HASHES)
+	{ echo "# Release $(RELEASE_NAME): SHA-256 of the synthesized netlists of both levels of $(SET) that the final DEF and GDS of"; \
+	  echo "# $(RELEASE_HASHES) were laid out from, at commit $$(git rev-parse --short HEAD); written by make release-record SET=$(SET)"; \
+	  cd $(BUILD)/.. && sha256sum $(notdir $(BUILD))/$(PART)/synth/$(PART).v $(notdir $(BUILD))/$(TOP)/synth/$(TOP).v; } > $(RELEASE_NETLISTS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks in parallel lanes, the ECO level's mutants first
+# Landing checks in parallel lanes, the tops' mutants first
 set -u
 cd "$(dirname "$0")/.."
 
@@ -29,156 +29,111 @@ skip_step() {
 }
 
 # sign-off jobs
-# The ECO level's mutants are the longest chain, so they start first in a sign-off run of their own
-# with as many jobs as cores, since its pool of mutant slots is as wide as -j and a redrawn mutant
-# holds its slot for minutes. The other runs follow the layout steps with the four jobs a bench
-# compile uses.
+# A top's mutants are the longest chain, so they start first in a sign-off run of their own with as
+# many jobs as cores, since its pool of mutant slots is as wide as -j and a redrawn mutant holds its
+# slot for minutes. The other runs follow the layout steps with the four jobs a bench compile uses.
 cores=$(nproc)
 top_jobs=$cores
 side_jobs=4
-release_jobs=$((cores / 3))
 
-# derivative top after ECO 1
-# Its layout starts from release 1.3's routed top, which CI does not build, so only its function
-# groups run here. Its bench and coverage follow release 1.0's lane, because the derivative's layout
-# lane keeps the bench of release 1.3's top for when its inputs have changed.
-eco_mutants_lane() {
-    run_step eqam16_eco1_signoff_mutants signoff run signoff/eqam16_top_eco1.toml --only lock,design,mutants -j "$top_jobs"
+# Step names carry the set as a prefix, except for the twelve-channel build's, which kept the
+# names they had before the derivative existed.
+prefix() {
+    [ "$1" = eqam ] && echo "" || echo "$1_"
 }
 
-eco_bench() {
-    run_step eqam16_eco1_signoff_bench signoff run signoff/eqam16_top_eco1.toml --only bench,coverage --out build/signoff/eqam16_top_eco1.bench -j "$side_jobs"
+mutants_lane() {
+    local set=$1
+    run_step "$(prefix "$set")signoff_top_mutants" signoff run "signoff/${set}_top.toml" --only lock,design,mutants -j "$top_jobs"
 }
 
-# sixteen-channel derivative, release 1.3
-# When release 1.3's function inputs differ from their record, its top's mutants start with the ECO
-# level's, each in a pool as wide as the machine.
-derivative_mutants_lane() {
-    run_step eqam16_signoff_top_mutants signoff run signoff/eqam16_top.toml --only lock,design,mutants -j "$top_jobs"
+function_lane() {
+    local set=$1 p
+    p=$(prefix "$set")
+    run_step "${p}signoff_top_bench" signoff run "signoff/${set}_top.toml" --only bench,coverage --out "build/signoff/${set}_top.bench" -j "$side_jobs"
+    run_step "${p}signoff_part_function" signoff run "signoff/${set}_part.toml" --only lock,design,bench -j "$side_jobs"
 }
 
-derivative_layout_lane() {
-    run_step eqam16_synth_part make synth-part SET=eqam16
-    run_step eqam16_outline_selftest make check-outline-selftest-part SET=eqam16
-    run_step eqam16_place_part make ci-place-part SET=eqam16
-    run_step eqam16_equiv_part make equiv-part-placed SET=eqam16
-    run_step eqam16_early_part make early-part SET=eqam16
-    run_step eqam16_floorplan_check make check-floorplan-part SET=eqam16
-    run_step eqam16_spares_selftest make check-floorplan-spares-selftest SET=eqam16
-    run_step eqam16_scan_shift_part make scan-shift-part SET=eqam16
-    run_step eqam16_scan_spares_selftest make scan-shift-spares-selftest SET=eqam16
-    run_step eqam16_xcheck make xcheck SET=eqam16
-    run_step eqam16_synth_top make synth-top SET=eqam16
-    run_step eqam16_release_netlists make check-release-netlists SET=eqam16
-    run_step eqam16_early_top make early-top SET=eqam16
-    if [ "$derivative_inputs" = changed ]; then
-        run_step eqam16_signoff_top_bench signoff run signoff/eqam16_top.toml --only bench,coverage --out build/signoff/eqam16_top.bench -j "$side_jobs"
-    elif grep -q '^pass' "$logs/eqam16_release_netlists.status"; then
-        derivative_function_recorded
+# A release's long groups are left out only while its synthesized netlists and the files and tools
+# that the groups read equal their records. Lock and design still run, because they also read the
+# lock folder and the specification, which the record leaves out.
+function_recorded() {
+    local set=$1 p reason
+    p=$(prefix "$set")
+    reason="the synthesized netlists and function inputs of $set equal their release records"
+    skip_step "${p}signoff_top_mutants" "$reason"
+    skip_step "${p}signoff_top_bench" "$reason"
+    skip_step "${p}signoff_part_function" "$reason"
+    run_step "${p}signoff_top_design" signoff run "signoff/${set}_top.toml" --only lock,design -j "$side_jobs"
+    run_step "${p}signoff_part_design" signoff run "signoff/${set}_part.toml" --only lock,design -j "$side_jobs"
+}
+
+layout_lane() {
+    local set=$1 inputs=$2 p
+    p=$(prefix "$set")
+    run_step "${p}synth_part" make synth-part SET="$set"
+    run_step "${p}outline_selftest" make check-outline-selftest-part SET="$set"
+    run_step "${p}place_part" make ci-place-part SET="$set"
+    run_step "${p}equiv_part" make equiv-part-placed SET="$set"
+    run_step "${p}early_part" make early-part SET="$set"
+    run_step "${p}floorplan_check" make check-floorplan-part SET="$set"
+    if [ "$set" = eqam16 ]; then
+        run_step "${p}spares_selftest" make check-floorplan-spares-selftest SET="$set"
+    fi
+    run_step "${p}scan_shift_part" make scan-shift-part SET="$set"
+    if [ "$set" = eqam16 ]; then
+        run_step "${p}scan_spares_selftest" make scan-shift-spares-selftest SET="$set"
+    fi
+    run_step "${p}xcheck" make xcheck SET="$set"
+    run_step "${p}synth_top" make synth-top SET="$set"
+    run_step "${p}release_netlists" make check-release-netlists SET="$set"
+    run_step "${p}early_top" make early-top SET="$set"
+    if [ "$set" = eqam ]; then
+        run_step tm2_selftest make check-tm2-selftest
+    fi
+    if [ "$inputs" = changed ]; then
+        function_lane "$set"
+    elif grep -q '^pass' "$logs/${p}release_netlists.status"; then
+        function_recorded "$set"
     else
-        echo "release 1.3's netlists differ from their record, so its function groups run"
-        derivative_function_lane
+        echo "the synthesized netlists of $set differ from their release record, so its function groups run"
+        mutants_lane "$set" &
+        function_lane "$set"
+        wait
     fi
 }
 
-derivative_function_lane() {
-    derivative_mutants_lane &
-    local mutants=$!
-    run_step eqam16_signoff_top_bench signoff run signoff/eqam16_top.toml --only bench,coverage --out build/signoff/eqam16_top.bench -j "$side_jobs"
-    run_step eqam16_signoff_part_function signoff run signoff/eqam16_part.toml --only lock,design,bench -j "$side_jobs"
-    wait "$mutants"
-}
-
-# Release 1.3's groups are left out on the same two records as release 1.0's. The groups read no
-# netlist, but the RTL instantiates kit cells (the clock gate) whose bench models come from the
-# kit's Liberty, which the function record leaves out and synthesis reads. The netlist record also
-# keeps release 1.3's layout from moving unseen, and the lane synthesizes both levels anyway.
-derivative_function_recorded() {
-    local reason="release 1.3's synthesized netlists and function inputs equal runs/release-1.3-netlists.sha256 and runs/release-1.3-function-inputs.txt"
-    skip_step eqam16_signoff_top_mutants "$reason"
-    skip_step eqam16_signoff_top_bench "$reason"
-    skip_step eqam16_signoff_part_function "$reason"
-    run_step eqam16_signoff_top_design signoff run signoff/eqam16_top.toml --only lock,design -j "$side_jobs"
-    run_step eqam16_signoff_part_design signoff run signoff/eqam16_part.toml --only lock,design -j "$side_jobs"
-}
-
-# release 1.0, then the model tests and the ECO level's bench
-release_lane() {
-    run_step synth_part make synth-part
-    run_step outline_selftest make check-outline-selftest-part
-    run_step place_part make ci-place-part
-    run_step equiv_part make equiv-part-placed
-    run_step early_part make early-part
-    run_step floorplan_check make check-floorplan-part
-    run_step scan_shift_part make scan-shift-part
-    run_step xcheck make xcheck
-    run_step synth_top make synth-top
-    run_step release_netlists make check-release-netlists
-    run_step early_top make early-top
-    run_step tm2_selftest make check-tm2-selftest
-    if [ "$release_inputs" = recorded ]; then
-        if grep -q '^pass' "$logs/release_netlists.status"; then
-            release_function_recorded
-        else
-            echo "release 1.0's netlists differ from their record, so its function groups run"
-            release_function_lane &
-        fi
-    fi
-    run_step model make model-test
-    if [ "$derivative_inputs" = changed ]; then
-        run_step eqam16_signoff_part_function signoff run signoff/eqam16_part.toml --only lock,design,bench -j "$side_jobs"
-    fi
-    eco_bench
-    wait
-}
-
-release_function_lane() {
-    run_step signoff_top_function signoff run signoff/eqam_top.toml --only lock,design,bench,coverage,mutants -j "$release_jobs" &
-    local top=$!
-    run_step signoff_part_function signoff run signoff/eqam_part.toml --only lock,design,bench -j "$side_jobs"
-    wait "$top"
-}
-
-# Release 1.0's long groups are left out only while its netlists and the files and tools that
-# the groups read equal their records. Lock and design still run, because they also read the lock
-# folder and the specification, which the record leaves out.
-release_function_recorded() {
-    local reason="release 1.0's synthesized netlists and function inputs equal runs/release-1.0-netlists.sha256 and runs/release-1.0-function-inputs.txt"
-    skip_step signoff_top_function "$reason"
-    skip_step signoff_part_function "$reason"
-    run_step signoff_top_design signoff run signoff/eqam_top.toml --only lock,design -j "$side_jobs"
-    run_step signoff_part_design signoff run signoff/eqam_part.toml --only lock,design -j "$side_jobs"
-}
-
-# The library set is written once before the lanes, which would otherwise write it side by side.
+# The library set and the testbench copy are written once before the lanes, which would otherwise
+# write them side by side.
 run_step tech make tech
-run_step eqam16_eco1_sources make eco1-sources SET=eqam16
+run_step bench_sources make bench-sources
 
 # Prints recorded or changed, and lists the files that differ on the screen.
 function_inputs() {
-    local set=$1 release=$2 log=$3
+    local set=$1 log=$2
     if make check-release-function-inputs SET="$set" >"$log" 2>&1; then
         echo recorded
     else
         echo changed
-        echo "release $release's function inputs differ from their record, so its function groups run:" >&2
+        echo "the function inputs of $set differ from their release record, so its function groups run:" >&2
         sed -n 's/^function_inputs: /    /p' "$log" >&2
+        grep -m 3 -i 'no such file\|error' "$log" | sed 's/^/    /' >&2
     fi
 }
 
-release_inputs=$(function_inputs eqam 1.0 "$logs/release_function_inputs.log")
-derivative_inputs=$(function_inputs eqam16 1.3 "$logs/eqam16_release_function_inputs.log")
+release_inputs=$(function_inputs eqam "$logs/release_function_inputs.log")
+derivative_inputs=$(function_inputs eqam16 "$logs/eqam16_release_function_inputs.log")
 
 echo "cores $cores: top mutants with -j $top_jobs, other sign-off runs with -j $side_jobs"
-eco_mutants_lane &
 if [ "$derivative_inputs" = changed ]; then
-    derivative_mutants_lane &
+    mutants_lane eqam16 &
 fi
-derivative_layout_lane &
-release_lane &
 if [ "$release_inputs" = changed ]; then
-    release_function_lane &
+    mutants_lane eqam &
 fi
+layout_lane eqam16 "$derivative_inputs" &
+layout_lane eqam "$release_inputs" &
+run_step model make model-test
 wait
 
 # The withdrawn macro is looked for once every lane has written its part of the build.
