@@ -57,18 +57,18 @@
   "bench": {
     "top": "eqam_tb",
     "files": [
-      "tb/tb_pkg.sv",
-      "tb/tb_ahb_master.sv",
-      "tb/tb_stream_mux.sv",
-      "tb/tb_symbol_check.sv",
-      "tb/eqam_tb.sv"
+      "build/bench/src/tb/tb_pkg.sv",
+      "build/bench/src/tb/tb_ahb_master.sv",
+      "build/bench/src/tb/tb_stream_mux.sv",
+      "build/bench/src/tb/tb_symbol_check.sv",
+      "build/bench/src/tb/eqam_tb.sv"
     ],
     "inc": [],
     "defines": [
       "EQAM16"
     ],
     "data": [
-      "tb/vectors16"
+      "build/bench/src/tb/vectors16"
     ],
     "seconds": 40,
     "plusargs": [

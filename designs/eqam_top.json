@@ -55,15 +55,15 @@
   "bench": {
     "top": "eqam_tb",
     "files": [
-      "tb/tb_pkg.sv",
-      "tb/tb_ahb_master.sv",
-      "tb/tb_stream_mux.sv",
-      "tb/tb_symbol_check.sv",
-      "tb/eqam_tb.sv"
+      "build/bench/src/tb/tb_pkg.sv",
+      "build/bench/src/tb/tb_ahb_master.sv",
+      "build/bench/src/tb/tb_stream_mux.sv",
+      "build/bench/src/tb/tb_symbol_check.sv",
+      "build/bench/src/tb/eqam_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "build/bench/src/tb/vectors"
     ],
     "seconds": 40,
     "plusargs": [

@@ -4,25 +4,58 @@ BENCH_DIR := $(SET_DIR)/tb
 BENCH_BIN := $(BENCH_DIR)/verilator/eqam_tb
 BENCH_THREADS ?= 4
 
+# patched copy
+# The testbench in tb/ is locked. The runs take a copy of it under build/ with tests/bench/eqam_tb.patch
+# applied, and vectors of both builds generated again from the copy's generator. The generator reads
+# the packages beside its own folder, so both are copied too. The copy is shared by both sets and is
+# redone only when its inputs change.
+BENCH_COPY := $(BUILD)/bench/src
+BENCH_PATCH := tests/bench/eqam_tb.patch
+BENCH_COPY_INPUTS = $(sort $(wildcard tb/*.sv tb/*.py tb/models/*.sv model/*.py)) rtl/eqam_pkg.sv \
+    rtl/eqam16/eqam_pkg.sv $(BENCH_PATCH)
+
+$(BENCH_COPY)/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(BENCH_COPY_INPUTS),)
+
+$(BENCH_COPY)/sources.stamp: $(BENCH_COPY)/inputs.sha256
+	@rm -rf $(BENCH_COPY)/tb $(BENCH_COPY)/rtl
+	@mkdir -p $(BENCH_COPY)/tb/models $(BENCH_COPY)/rtl/eqam16
+	@cp tb/*.sv tb/*.py $(BENCH_COPY)/tb/
+	@cp tb/models/*.sv $(BENCH_COPY)/tb/models/
+	@cp rtl/eqam_pkg.sv $(BENCH_COPY)/rtl/
+	@cp rtl/eqam16/eqam_pkg.sv $(BENCH_COPY)/rtl/eqam16/
+	@patch --no-backup-if-mismatch -p1 -d $(BENCH_COPY) < $(BENCH_PATCH) > $(BENCH_COPY)/patch.log 2>&1 \
+	    || { cat $(BENCH_COPY)/patch.log; echo "bench: $(BENCH_PATCH) does not apply" >&2; exit 1; }
+	PYTHONPATH=$(CURDIR) $(PYTHON) $(BENCH_COPY)/tb/gen_vectors.py --out $(BENCH_COPY)/tb/vectors \
+	    --package $(BENCH_COPY)/rtl/eqam_pkg.sv > $(BENCH_COPY)/vectors.log
+	PYTHONPATH=$(CURDIR) $(PYTHON) $(BENCH_COPY)/tb/gen_vectors.py --out $(BENCH_COPY)/tb/vectors16 \
+	    --package $(BENCH_COPY)/rtl/eqam16/eqam_pkg.sv > $(BENCH_COPY)/vectors16.log
+	@touch $@
+
+bench-sources: $(BENCH_COPY)/sources.stamp
+ALL_RESULTS += bench-sources
+
 # The derivative takes the shared RTL with its own package and levels from rtl/$(SET)/, and the
 # bench's EQAM16 define gives it the derivative's size, top and vectors.
 ifeq ($(SET),eqam)
 BENCH_RTL = rtl/eqam_pkg.sv $(filter-out rtl/eqam_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_DEFINE :=
-VECTOR_DIR := tb/vectors
+VECTOR_DIR := $(BENCH_COPY)/tb/vectors
 else
 BENCH_OWN = $(sort $(wildcard rtl/$(SET)/*.sv))
 BENCH_RTL = rtl/$(SET)/eqam_pkg.sv \
     $(filter-out rtl/eqam_top.sv $(addprefix rtl/,$(notdir $(BENCH_OWN))),$(sort $(wildcard rtl/*.sv))) \
     $(filter-out rtl/$(SET)/eqam_pkg.sv,$(BENCH_OWN))
 BENCH_DEFINE := EQAM16
-VECTOR_DIR := tb/vectors16
+VECTOR_DIR := $(BENCH_COPY)/tb/vectors16
 endif
 BENCH_MODELS = tests/units/top/sg13g2_slgcp_1.sv \
     tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv \
     tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
-BENCH_TB = tb/tb_pkg.sv tb/tb_ahb_master.sv tb/tb_stream_mux.sv tb/tb_symbol_check.sv tb/eqam_tb.sv
+BENCH_TB = $(addprefix $(BENCH_COPY)/tb/,tb_pkg.sv tb_ahb_master.sv tb_stream_mux.sv tb_symbol_check.sv eqam_tb.sv)
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+
+$(BENCH_TB): $(BENCH_COPY)/sources.stamp ;
 
 # one run per line, as sign-off runs them
 BENCH_RUNS := \
@@ -41,10 +74,11 @@ BENCH_RUNS := \
 BENCH_PERIOD_NS ?= 9.523
 BENCH_4STATE_RUN ?= +test=registers
 
-.PHONY: vectors bench bench-build bench-4state bench-part
+.PHONY: vectors bench-sources bench bench-build bench-4state bench-part
 
+# the locked testbench's own vectors
 vectors:
-	$(PYTHON) tb/gen_vectors.py --out $(VECTOR_DIR)$(if $(BENCH_DEFINE), --package rtl/$(SET)/eqam_pkg.sv)
+	$(PYTHON) tb/gen_vectors.py --out tb/$(if $(BENCH_DEFINE),vectors16 --package rtl/$(SET)/eqam_pkg.sv,vectors)
 
 $(BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(BENCH_DIR)

@@ -70,7 +70,10 @@ $(POWER_COPIES) &: $(POWER_PART_RTL) $(POWER_TOP_RTL)
 	  && test $$(grep -c '^\s*$(PART) u_part0 (' $(POWER_DIR)/rtl/$(TOP).sv) -eq 1 \
 	  || { echo "stage-power: $(POWER_TOP_RTL) does not hold the four partitions expected"; rm -f $(POWER_COPIES); exit 1; }
 
-POWER_SOURCES = $(POWER_RTL) tests/units/top/sg13g2_slgcp_1.sv $(POWER_MODELS) $(BENCH_TB) \
+# The workload runs on the locked testbench and its own vectors, whose trace settings name tb/eqam_tb.sv.
+POWER_TB := tb/tb_pkg.sv tb/tb_ahb_master.sv tb/tb_stream_mux.sv tb/tb_symbol_check.sv tb/eqam_tb.sv
+
+POWER_SOURCES = $(POWER_RTL) tests/units/top/sg13g2_slgcp_1.sv $(POWER_MODELS) $(POWER_TB) \
   scripts/power/saif_main.cpp
 POWER_WORDS := $(shell verilator --version) $(shell yosys -V) threads $(POWER_THREADS) $(POWER_RUN) $(LEVEL)
 
@@ -111,7 +114,7 @@ $(POWER_DIR)/cells.v: $(POWER_CELL_LIB)
 # declarations are traced. With the top's ports or its cells in the trace, the simulator stops with an
 # internal error in V3Localize, and crashes with -fno-localize. The cells' pins take the toggles of
 # their wires afterwards (pin_activity.py).
-POWER_UNTRACED := $(filter-out tb/eqam_tb.sv,$(BENCH_TB)) \
+POWER_UNTRACED := $(filter-out tb/eqam_tb.sv,$(POWER_TB)) \
   $(if $(filter top,$(LEVEL)),$(POWER_RTL) tests/units/top/sg13g2_slgcp_1.sv $(POWER_MODELS) $(abspath $(POWER_DIR))/cells.v)
 POWER_NETLIST_PATH := $(abspath $(POWER_WORK))/netlist.v
 
@@ -141,7 +144,7 @@ $(POWER_WORK)/files.f: FORCE
 	@mkdir -p $(POWER_WORK)
 	@{ echo "+define+FUNCTIONAL";$(if $(BENCH_DEFINE), echo "+define+$(BENCH_DEFINE)";) \
 	   printf '%s\n' $(POWER_RTL) $(abspath $(POWER_DIR))/cells.v \
-	     tests/units/top/sg13g2_slgcp_1.sv $(POWER_MODELS) $(abspath $(POWER_WORK))/netlist.v $(BENCH_TB); } > $@.new
+	     tests/units/top/sg13g2_slgcp_1.sv $(POWER_MODELS) $(abspath $(POWER_WORK))/netlist.v $(POWER_TB); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 POWER_SIM_INPUTS = $(POWER_WORK)/netlist.v $(POWER_WORK)/files.f $(POWER_WORK)/trace.vlt $(POWER_DIR)/cells.v \

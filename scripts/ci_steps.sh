@@ -153,6 +153,7 @@ release_function_recorded() {
 # The library set is written once before the lanes, which would otherwise write it side by side.
 run_step tech make tech
 run_step eqam16_eco1_sources make eco1-sources SET=eqam16
+run_step bench_sources make bench-sources
 
 # Prints recorded or changed, and lists the files that differ on the screen.
 function_inputs() {

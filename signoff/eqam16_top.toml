@@ -117,6 +117,6 @@ reason = "read data is held by the core from its acknowledge until the request f
 # channel registers, counters and core shadows loaded with scan_en high
 [[extra_bench]]
 top = "eqam16_gating_tb"
-files = ["tb/tb_pkg.sv", "tb/tb_ahb_master.sv", "tests/gating/eqam16_gating_tb.sv"]
+files = ["build/bench/src/tb/tb_pkg.sv", "build/bench/src/tb/tb_ahb_master.sv", "tests/gating/eqam16_gating_tb.sv"]
 defines = ["EQAM16"]
 plusargs = ["+seed=1", "+seed=2"]

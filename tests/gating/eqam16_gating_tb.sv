@@ -241,10 +241,8 @@ module eqam16_gating_tb;
 
     reset_all();
     incr_value = $urandom() | 32'h0000_0100;
-`ifdef ECO1
-    // ECO 1 rejects an increment above LAST_INCR, so the payload is kept below it
+    // the top rejects an increment above LAST_INCR, so the payload is kept below it
     incr_value &= LAST_INCR;
-`endif
     edges = $urandom_range(700, 300);
     write_reg(a_ch_ctrl(0), ctrl_word(0, 1, 2));
     write_reg(a_ch_incr(0), incr_value);
