@@ -70,7 +70,12 @@ BENCH_RUNS := \
     +test=reset_fabric \
     +test=reset_crossing \
     +test=reset_random+seed=1+ctx_stuck=31 \
-    +test=reset_random+seed=2+sram_stuck=63
+    +test=reset_random+seed=2+sram_stuck=63 \
+    +test=ready_after_null \
+    +test=restart_under_traffic \
+    +test=reset_in_bist \
+    +test=reset_in_read \
+    +test=rate_bound
 BENCH_PERIOD_NS ?= 9.523
 BENCH_4STATE_RUN ?= +test=registers
 
