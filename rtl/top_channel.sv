@@ -19,6 +19,7 @@ module top_channel
   output logic ready,
   output logic answers_request,
   output logic emit_request,
+  output logic emit_urgent,
   output logic head_null,
   output logic check_forward,
   output logic check_replace,
@@ -74,6 +75,12 @@ module top_channel
                            && ((slot_q != SLOT_MUX) || ((position_q == 6'd0) && discarding));
   assign emit_request    = enable && head_generate;
   assign head_null       = (position_q == 6'd0);
+
+  // Our answer to the last position is urgent once the next slot's first request is in. The
+  // ingress grants it in this cycle whatever else the partition forwards, so ready rises for the
+  // mux's position 0 on the next edge, exactly as after a slot of the mux.
+  assign emit_urgent     = emit_request && !discarding && (position_q == 6'(LAST_POSITION))
+                           && (request || outstanding_q[1]);
   assign deadline        = ready_q && !discarding && !take
                            && (timer_q == TIMER_BITS'(DEADLINE_CYCLES - 1));
   assign answered        = (take && answers_request) || emit_grant;
@@ -239,5 +246,13 @@ module top_channel
   assert property (@(posedge clk)
                    emit_grant |-> head_generate && !(take && answers_request))
     else $error("answer emitted out of turn");
+
+  assert property (@(posedge clk)
+                   emit_urgent |-> emit_grant)
+    else $error("urgent answer not granted in its cycle");
+
+  assert property (@(posedge clk)
+                   emit_urgent |=> ready || !enable)
+    else $error("ready did not rise after an urgent answer");
 
 endmodule
