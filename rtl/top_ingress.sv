@@ -118,6 +118,12 @@ module top_ingress
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_partition
     localparam int BASE = p * CHANNELS;
 
+    // Waiting answers never outnumber the channels that turned urgent since the register was
+    // last free, less the answer sent in the first busy cycle. When that answer is a checked
+    // beat, its channel needs 47 more requests before it can turn urgent within the run, so
+    // CHANNELS - 1 entries are enough.
+    localparam int QUEUE_DEPTH = (CHANNELS > 1) ? CHANNELS - 1 : 1;
+
     logic [LOCAL_BITS-1:0] last_grant;
     logic [LOCAL_BITS-1:0] next_chan;
     logic [31:0]           next_data;
@@ -138,12 +144,12 @@ module top_ingress
     logic [LOCAL_BITS-1:0] deferred_chan;
     logic                  deferred_sent;
 
-    logic [CHANNELS-1:0]   queue_valid_q;
-    logic [LOCAL_BITS-1:0] queue_chan_q [CHANNELS];
-    logic [31:0]           queue_data_q [CHANNELS];
-    logic [CHANNELS-1:0]   queue_valid_next;
-    logic [LOCAL_BITS-1:0] queue_chan_next [CHANNELS];
-    logic [31:0]           queue_data_next [CHANNELS];
+    logic [QUEUE_DEPTH-1:0] queue_valid_q;
+    logic [LOCAL_BITS-1:0]  queue_chan_q [QUEUE_DEPTH];
+    logic [31:0]            queue_data_q [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0] queue_valid_next;
+    logic [LOCAL_BITS-1:0]  queue_chan_next [QUEUE_DEPTH];
+    logic [31:0]            queue_data_next [QUEUE_DEPTH];
     logic                  queue_push;
     logic                  queue_pop;
     logic                  placed;
@@ -228,8 +234,8 @@ module top_ingress
       next_valid = waiting || checked || (|urgent) || granted;
 
       // queue moves up on a pop, and a checked beat that has to wait joins at its end
-      for (int i = 0; i < CHANNELS; i++) begin
-        if (queue_pop && i < CHANNELS - 1) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_pop && i < QUEUE_DEPTH - 1) begin
           queue_valid_next[i] = queue_valid_q[i+1];
           queue_chan_next[i]  = queue_chan_q[i+1];
           queue_data_next[i]  = queue_data_q[i+1];
@@ -240,7 +246,7 @@ module top_ingress
         end
       end
       placed = !queue_push;
-      for (int i = 0; i < CHANNELS; i++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (!placed && !queue_valid_next[i]) begin
           placed              = 1'b1;
           queue_valid_next[i] = 1'b1;
@@ -260,7 +266,7 @@ module top_ingress
         forward_valid[p]   <= 1'b0;
         forward_chan[p]    <= '0;
         forward_data[p]    <= '0;
-        for (int i = 0; i < CHANNELS; i++) begin
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
           queue_chan_q[i] <= '0;
           queue_data_q[i] <= '0;
         end
@@ -279,7 +285,7 @@ module top_ingress
 
     // order of each channel's answers
     assert property (@(posedge clk)
-                     queue_push && !queue_pop |-> !queue_valid_q[CHANNELS-1])
+                     queue_push && !queue_pop |-> !queue_valid_q[QUEUE_DEPTH-1])
       else $error("forward queue of partition %0d overflowed", p);
 
     for (genvar l = 0; l < CHANNELS; l++) begin : gen_order
@@ -287,7 +293,7 @@ module top_ingress
 
       always_comb begin
         queued = 1'b0;
-        for (int i = 0; i < CHANNELS; i++)
+        for (int i = 0; i < QUEUE_DEPTH; i++)
           if (queue_valid_q[i] && queue_chan_q[i] == LOCAL_BITS'(l))
             queued = 1'b1;
       end
