@@ -45,7 +45,7 @@ Levels and sizing
      - ``eqam_part``, ``eqam_top``
      - ``eqam16_part``, ``eqam16_top``
 
-Both builds come from one RTL. The build chooses the package, and the two packages differ only in ``CHANNELS`` and in the number of the top's own scan chains (`Scan`_). ``eqam16_part`` is the shared partition under its own name, and ``eqam16_top`` is release 1.0's top with the hardened ``eqam16_part`` in place of ``eqam_part``. The hardened modules and GDS cells carry the level names, so a chip can never take a view of one build for the other. Release 1.0's RTL files are not changed. A fault found in shared RTL is fixed for the derivative only and listed against release 1.0 as a candidate ECO. ``make signoff`` builds and signs off release 1.0 first and fails unless its final DEF and GDS are equal by SHA-256 to those of the release (``make check-release``).
+Both builds come from one RTL. The build chooses the package, and the two packages differ only in ``CHANNELS`` and in the number of the top's own scan chains (`Scan`_). ``eqam16_part`` is the shared partition under its own name, and ``eqam16_top`` is release 1.0's top with the hardened ``eqam16_part`` in place of ``eqam_part``. The hardened modules and GDS cells carry the level names, so a chip can never take a view of one build for the other. A fault found in shared RTL is mended in both builds. ``make signoff`` builds and signs off the twelve-channel build first, then the derivative, and fails unless each build's final DEF and GDS are equal by SHA-256 to those of its release record (``make check-release``).
 
 The partition outline follows from a starting utilization of 52%. At RTL freeze the standard cells of the partition take 285,821 um2 at floorplan (scan flops at their scan size), and the three banks and the context SRAM with their keep-outs take 917,707 um2. The core therefore needs 285,821 / 0.52 + 917,707 = 1,467,363 um2, which at a 2 to 1 aspect ratio, rounded out to the row and site grid, gives 1,713.12 x 858.06 um (1,469,960 um2). The top outline, 2,113.44 x 3,522.96 um, adds a 300 um west strip, a 100 um east strip and 30 um channels between the four partitions, rounded out to its row and site grid. Both outlines are fixed figures in the floorplan scripts, because chip integration builds around the partition's LEF and a later netlist change must not move either of them. The floorplan stops when the cells at floorplan no longer fit: in the partition when cells / 0.52 plus the SRAMs and keep-outs exceed the outline, at the top when the cells take more than 52% of the rows in the strips.
 
@@ -236,6 +236,9 @@ The lead must cover the worst case, in which every channel asks for two beats in
    * - west port register and west-strip pipeline to the partition's input register
      - 4
      - 4
+   * - waiting in the forward queue behind the top's own answers (`Normal operation`_)
+     - 2
+     - 3
    * - up to 6 new RS symbols of a group for each channel of a partition, three cycles each
      - 54
      - 72
@@ -249,10 +252,10 @@ The lead must cover the worst case, in which every channel asks for two beats in
      - 2
      - 2
    * - total
-     - 113
-     - 131
+     - 115
+     - 134
 
-A 256-QAM group is 38 bits, and the symbol that holds its first bit may already have been encoded for the group before, so a group needs at most six new 7-bit RS symbols. We take 165 cycles from strobe to strobe in both builds, which leaves 34 cycles of margin in the derivative. A larger lead only costs input buffering, two beats per channel at the fastest rate.
+A 256-QAM group is 38 bits, and the symbol that holds its first bit may already have been encoded for the group before, so a group needs at most six new 7-bit RS symbols. We take 165 cycles from strobe to strobe in both builds, which leaves 31 cycles of margin in the derivative. A larger lead only costs input buffering, two beats per channel at the fastest rate.
 
 Stream ingress
 --------------
@@ -267,7 +270,7 @@ When a request arrives and the channel is aligned, ``st_ready[c]`` rises. It fal
 - Position 0 must have ``st_sop`` = 1 and a first byte of 0x47.
 - Positions 1 to 46 must have ``st_sop`` = 0.
 
-A checked beat is forwarded to its partition unchanged.
+A checked beat is forwarded to its partition unchanged. Each partition takes one beat a cycle from the top's forward register: a checked beat, or a null or fill beat that the top owes for one of the partition's channels, in turn among the channels. A channel that owes its answer to position 46 of a slot that the top answers, while the request for the next slot's position 0 is already in, is answered in that cycle whatever else the partition receives, so its ready rises on the next edge as after any other slot and C keeps its value. If the register is taken, that fill beat waits in a bit of its own and goes ahead of every checked beat, and the checked beats wait in arrival order in a queue of ``CHANNELS`` - 1 entries. A beat then reaches its partition at most 2 cycles late in release 1.0 and 3 in the derivative, which the lead's margin covers (`Derivation of the lead`_).
 
 Deadlines and null packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,7 +366,7 @@ The budget is at most four cycles per RS symbol, and its hardest case is a parti
 Rate bound
 ----------
 
-The top rejects a strobe increment above ``0x0FFF_FFFF`` (:doc:`interface`, Configuration rules). The bound comes from the encoder. One RS symbol per three-cycle turn is 35 million RS symbols a second at 105 MHz, and a 256-QAM channel needs 11,264 / 10,380 = 1.0852 RS symbols per symbol period. Four 256-QAM channels in one partition therefore fill every turn at 35 x 10,380 / (4 x 11,264) = 8.06 Msymbol/s each. A channel is kept well below that, because the lead's 34 cycles of margin and the label FIFOs absorb only short bursts of turns lost to the other channels.
+The top rejects a strobe increment above ``0x0FFF_FFFF`` (:doc:`interface`, Configuration rules). The bound comes from the encoder. One RS symbol per three-cycle turn is 35 million RS symbols a second at 105 MHz, and a 256-QAM channel needs 11,264 / 10,380 = 1.0852 RS symbols per symbol period. Four 256-QAM channels in one partition therefore fill every turn at 35 x 10,380 / (4 x 11,264) = 8.06 Msymbol/s each. A channel is kept well below that, because the lead's 31 cycles of margin and the label FIFOs absorb only short bursts of turns lost to the other channels.
 
 We take the bound at 2^28 in ``CH_INCR``, 2^28 x 105 MHz / 2^32 = 6.5625 Msymbol/s, and accept every value below it. Four 256-QAM channels at the bound need 4 x 6.5625 x 1.0852 = 28.5 million RS symbols a second, 81% of the encoder's turns, which leaves 19% of the turns as margin, and 3.69 cycles per RS symbol, inside the budget of four. C is 160 core cycles, which is 10.0 symbol periods at the bound and reaches the limit of 16 only at 10.5 Msymbol/s. The bound lies above the throughput run's 6.047 Msymbol/s, so the encoder's budget case can still be configured. A power of two keeps the check to an OR of ``CH_INCR[31:28]`` in the AHB slave, a few gates and no flop.
 
@@ -374,7 +377,7 @@ Output stage
 
 Each channel has a FIFO of labels. The trellis coder codes a group when the channel's bit buffer holds all of its bits and the FIFO has room for five labels. At each strobe of the output timeline the next label is sent on ``sym_data`` with ``sym_stb`` high for one cycle. An output timeline strobe that finds the FIFO empty is an underrun, which must never happen in a correctly configured channel. The RTL flags it with an assertion and the testbench checks every label.
 
-When several channels are ready in the same cycle, the order in which the trellis coder takes them is free. The coder takes a group in two cycles of every three, and a channel's groups need new bits from the encoder, which serves one RS symbol per three-cycle turn, so no channel stays ready and with any order a ready channel waits only for a few groups of the other channels of its partition. That is a few cycles against the 34 cycles of margin in the lead. The RTL takes ready channels in round robin from the one after the channel taken last, but nothing outside the partition depends on that order, and the testbench does not check it.
+When several channels are ready in the same cycle, the order in which the trellis coder takes them is free. The coder takes a group in two cycles of every three, and a channel's groups need new bits from the encoder, which serves one RS symbol per three-cycle turn, so no channel stays ready and with any order a ready channel waits only for a few groups of the other channels of its partition. That is a few cycles against the 31 cycles of margin in the lead. The RTL takes ready channels in round robin from the one after the channel taken last, but nothing outside the partition depends on that order, and the testbench does not check it.
 
 Configuration, registers and crossings
 --------------------------------------
