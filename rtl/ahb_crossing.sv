@@ -5,7 +5,9 @@
 // starts after the acknowledge has fallen. BIST start has a request and
 // acknowledge pair of its own. While the core is in reset nothing is in
 // flight and every channel is marked for a push, which starts once the core
-// is up again.
+// is up again. A write or core read also carries the push of one marked
+// channel in a slot of its command, so accesses back to back cannot hold the
+// pushes off.
 module ahb_crossing
   import eqam_pkg::*;
 (
@@ -22,6 +24,9 @@ module ahb_crossing
   output logic                 command_read,
   output logic [7:0]           command_index,
   output logic [36:0]          command_payload,
+  output logic                 command_push_valid,
+  output logic [CHAN_BITS-1:0] command_push_index,
+  output logic [36:0]          command_push_payload,
   output logic                 bist_request,
 
   // slave
@@ -42,6 +47,8 @@ module ahb_crossing
   logic           acknowledge_sync;
   logic           bist_acknowledge_sync;
   logic [NCH-1:0] pending;
+  logic [NCH-1:0] push_candidates;
+  logic           push_found;
   logic           push;
   logic [CHAN_BITS-1:0] push_chan;
 
@@ -71,17 +78,22 @@ module ahb_crossing
 
   assign crossing_free = core_up_sync && !request && !acknowledge_sync;
   assign read_done     = request && acknowledge_sync && command_read;
-  assign sync_busy     = (|pending) || ((request || acknowledge_sync) && !command_read);
+  assign sync_busy     = (|pending) || ((request || acknowledge_sync) && (!command_read || command_push_valid));
   assign bist_busy     = bist_request || bist_acknowledge_sync;
 
-  // lowest channel still to push
+  // lowest channel still to push, other than the one being written
   always_comb begin
+    push_candidates = pending;
+    if (config_start)
+      push_candidates[config_chan] = 1'b0;
+
     push_chan = '0;
     for (int c = NCH - 1; c >= 0; c--) begin
-      if (pending[c])
+      if (push_candidates[c])
         push_chan = CHAN_BITS'(c);
     end
-    push = crossing_free && !config_start && !read_start && (|pending);
+    push_found = |push_candidates;
+    push       = crossing_free && !config_start && !read_start && (|pending);
   end
 
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -92,6 +104,10 @@ module ahb_crossing
       command_payload <= '0;
       pending         <= '1;
       bist_request    <= 1'b0;
+
+      command_push_valid   <= 1'b0;
+      command_push_index   <= '0;
+      command_push_payload <= '0;
     end else if (!core_up_sync) begin
       request      <= 1'b0;
       pending      <= '1;
@@ -116,6 +132,17 @@ module ahb_crossing
         command_index      <= 8'(push_chan);
         command_payload    <= registers[push_chan];
         pending[push_chan] <= 1'b0;
+      end
+
+      // push slot of a write or read
+      if (crossing_free && (config_start || read_start)) begin
+        command_push_valid   <= push_found;
+        command_push_index   <= push_chan;
+        command_push_payload <= registers[push_chan];
+        if (push_found)
+          pending[push_chan] <= 1'b0;
+      end else if (push) begin
+        command_push_valid <= 1'b0;
       end
 
       if (bist_start)

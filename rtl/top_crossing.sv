@@ -2,7 +2,9 @@
 // channel's whole configuration, or a core register to read) and raises a
 // request level; we synchronize the request, copy the held command, load the
 // shadows or sample the register, and raise the acknowledge until the request
-// falls again.
+// falls again. A command can also carry a second channel's push, which goes on
+// the load bus in the cycle of a read's sample or in the cycle after a write's
+// own load.
 module top_crossing
   import eqam_pkg::*;
 (
@@ -15,6 +17,9 @@ module top_crossing
   input  logic                 command_read,
   input  logic [7:0]           command_index,
   input  logic [36:0]          command_payload,
+  input  logic                 command_push_valid,
+  input  logic [CHAN_BITS-1:0] command_push_index,
+  input  logic [36:0]          command_push_payload,
   output logic                 acknowledge,
   output logic [31:0]          read_data,
 
@@ -33,6 +38,7 @@ module top_crossing
   typedef enum logic [1:0] {
     IDLE,
     ACT,
+    PUSH,
     DONE
   } state_t;
 
@@ -73,14 +79,32 @@ module top_crossing
         end
         ACT: begin
           if (read_q) begin
-            read_data <= read_value;
+            read_data  <= read_value;
+            load_valid <= command_push_valid;
+            if (command_push_valid) begin
+              load_chan    <= command_push_index;
+              load_payload <= command_push_payload;
+            end
+            state <= DONE;
           end else begin
             load_valid   <= 1'b1;
             load_chan    <= index_q[CHAN_BITS-1:0];
             load_payload <= payload_q;
+            state        <= PUSH;
           end
           acknowledge <= 1'b1;
-          state       <= DONE;
+        end
+        // The fabric changes its command only after the acknowledge has
+        // fallen, so the push slot is still held one cycle after it rose.
+        // The bus keeps the last load while the slot is empty, because with
+        // scan_en high every shadow takes whatever the bus carries.
+        PUSH: begin
+          load_valid <= command_push_valid;
+          if (command_push_valid) begin
+            load_chan    <= command_push_index;
+            load_payload <= command_push_payload;
+          end
+          state <= DONE;
         end
         default: begin
           if (!request_sync) begin

@@ -127,6 +127,9 @@ module eqam16_top
   logic                 cross_read;
   logic [7:0]           cross_index;
   logic [36:0]          cross_payload;
+  logic                 cross_push_valid;
+  logic [CHAN_BITS-1:0] cross_push_index;
+  logic [36:0]          cross_push_payload;
   logic                 cross_acknowledge;
   logic [31:0]          cross_read_data;
   logic                 bist_request;
@@ -162,28 +165,31 @@ module eqam16_top
   );
 
   ahb_crossing u_ahb_crossing (
-    .hclk             (hclk),
-    .hresetn          (hresetn),
-    .core_up          (core_up),
-    .acknowledge      (cross_acknowledge),
-    .bist_acknowledge (bist_acknowledge),
-    .request          (cross_request),
-    .command_read     (cross_read),
-    .command_index    (cross_index),
-    .command_payload  (cross_payload),
-    .bist_request     (bist_request),
-    .config_start     (config_start),
-    .config_chan      (config_chan),
-    .config_payload   (config_payload),
-    .read_start       (read_start),
-    .read_index       (read_index_fabric),
-    .bist_start       (bist_start),
-    .registers        (registers),
-    .core_up_sync     (core_up_sync),
-    .crossing_free    (crossing_free),
-    .read_done        (read_done),
-    .sync_busy        (sync_busy),
-    .bist_busy        (bist_busy)
+    .hclk                 (hclk),
+    .hresetn              (hresetn),
+    .core_up              (core_up),
+    .acknowledge          (cross_acknowledge),
+    .bist_acknowledge     (bist_acknowledge),
+    .request              (cross_request),
+    .command_read         (cross_read),
+    .command_index        (cross_index),
+    .command_payload      (cross_payload),
+    .command_push_valid   (cross_push_valid),
+    .command_push_index   (cross_push_index),
+    .command_push_payload (cross_push_payload),
+    .bist_request         (bist_request),
+    .config_start         (config_start),
+    .config_chan          (config_chan),
+    .config_payload       (config_payload),
+    .read_start           (read_start),
+    .read_index           (read_index_fabric),
+    .bist_start           (bist_start),
+    .registers            (registers),
+    .core_up_sync         (core_up_sync),
+    .crossing_free        (crossing_free),
+    .read_done            (read_done),
+    .sync_busy            (sync_busy),
+    .bist_busy            (bist_busy)
   );
 
   // core half of the crossings, counters and BIST
@@ -205,21 +211,24 @@ module eqam16_top
   logic [PARTITIONS*FLAG_BITS-1:0] bist_fail_mid;
 
   top_crossing u_crossing (
-    .clk             (core_clk),
-    .rst_n           (cfg_rst_n),
-    .core_rst_n      (core_rst_n),
-    .request         (cross_request),
-    .command_read    (cross_read),
-    .command_index   (cross_index),
-    .command_payload (cross_payload),
-    .acknowledge     (cross_acknowledge),
-    .read_data       (cross_read_data),
-    .read_index      (read_index_core),
-    .read_value      (read_value),
-    .load_valid      (load_valid),
-    .load_chan       (load_chan),
-    .load_payload    (load_payload),
-    .core_up         (core_up)
+    .clk                  (core_clk),
+    .rst_n                (cfg_rst_n),
+    .core_rst_n           (core_rst_n),
+    .request              (cross_request),
+    .command_read         (cross_read),
+    .command_index        (cross_index),
+    .command_payload      (cross_payload),
+    .command_push_valid   (cross_push_valid),
+    .command_push_index   (cross_push_index),
+    .command_push_payload (cross_push_payload),
+    .acknowledge          (cross_acknowledge),
+    .read_data            (cross_read_data),
+    .read_index           (read_index_core),
+    .read_value           (read_value),
+    .load_valid           (load_valid),
+    .load_chan            (load_chan),
+    .load_payload         (load_payload),
+    .core_up              (core_up)
   );
 
   top_status u_status (
