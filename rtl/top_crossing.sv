@@ -62,7 +62,6 @@ module top_crossing
       index_q      <= '0;
       payload_q    <= '0;
       acknowledge  <= 1'b0;
-      read_data    <= '0;
       load_valid   <= 1'b0;
       load_chan    <= '0;
       load_payload <= '0;
@@ -79,7 +78,6 @@ module top_crossing
         end
         ACT: begin
           if (read_q) begin
-            read_data  <= read_value;
             load_valid <= command_push_valid;
             if (command_push_valid) begin
               load_chan    <= command_push_index;
@@ -117,6 +115,14 @@ module top_crossing
   end
 
   assign read_index = index_q;
+
+  // Read data has no reset. The fabric can still take an answered read for a
+  // cycle or two after the core reset starts, and it must then get the value
+  // sampled before the reset rather than a cleared or half-cleared word.
+  always_ff @(posedge clk) begin
+    if (state == ACT && read_q)
+      read_data <= read_value;
+  end
 
   // core_up tells the fabric side that the core is out of reset
   always_ff @(posedge clk or negedge core_rst_n) begin
