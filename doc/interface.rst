@@ -304,7 +304,7 @@ Accesses during a crossing or a reset
    * - any access to a core register while the core is in reset (``CORE_UP`` = 0)
      - ERROR at once
    * - a core read waiting when the core reset starts
-     - ends with ERROR within 5 ``hclk`` cycles. A read that the core has already answered may end OKAY in the first 2 of them, with the value sampled before the reset
+     - ends with ERROR within 5 ``hclk`` cycles. A read that the core has already answered may end OKAY at one of the first 3 ``hclk`` edges after ``rst_n`` falls, with the value sampled before the reset
    * - a core read that starts while ``rst_n`` is low but before ``CORE_UP`` has fallen
      - ends with ERROR within 5 ``hclk`` cycles of the start of the reset, or within 4 of its own start if that is later
    * - a configuration write while the core is in reset
@@ -327,7 +327,7 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - 8 ``core_clk`` cycles and 3 ``hclk`` cycles
-     - every channel stops, ``st_ready`` and ``sym_stb`` fall at once, counters and BIST results clear. When it ends, the registers cross again and every enabled channel restarts from label 0 with a fill pass
+     - every channel stops, ``st_ready`` and ``sym_stb`` fall at once, counters and BIST results clear. When it ends, the registers cross again and every enabled channel restarts from label 0 with a fill pass. Whatever the fabric does meanwhile, every channel's registers reach the core within 12 ``hclk`` cycles a channel after ``CORE_UP`` rises (192 in the derivative, 144 in release 1.0), and every enabled channel raises its first ``st_ready`` within 3,600 core cycles of the end of ``rst_n`` (3,500 in release 1.0)
    * - ``hresetn`` alone
      - 3 ``hclk`` cycles and 8 ``core_clk`` cycles
      - the registers return to their reset values, so every channel is disabled. The core shadows and counters clear at once, and the channels stop. A BIST run stops and ``BIST_RESULT`` clears

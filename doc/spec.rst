@@ -384,7 +384,7 @@ Configuration, registers and crossings
 
 All registers sit in the ``hclk`` domain at the top and are listed in :doc:`interface`. For every channel they hold the enable, the QAM order, the depth code and the strobe increment. A change crosses to the core shadow registers by a request and acknowledge handshake through two-flop synchronizers, one channel at a time. The shadows drive the partitions as static signals. Counters and BIST results cross back on demand by the same kind of handshake.
 
-The crossing has one change in flight at a time. A write to a channel's configuration inserts wait states until the change before it has been acknowledged by the core, and a fabric read of core state waits for its own handshake. After either reset ends, the fabric side pushes every channel's registers across again, one channel at a time, so the two sides agree.
+The crossing has one change in flight at a time. A write to a channel's configuration inserts wait states until the change before it has been acknowledged by the core, and a fabric read of core state waits for its own handshake. After either reset ends, the fabric side pushes every channel's registers across again, so the two sides agree. A push has a handshake of its own when the crossing is free, and every configuration write and core read carries one waiting channel's push along with its own command, which the core loads right after it. Every handshake therefore pushes at least one channel, so accesses back to back cannot hold the channels stopped, and an access waits no longer than before.
 
 BIST
 ----
