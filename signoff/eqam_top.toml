@@ -110,6 +110,11 @@ reason = "the command is held by the fabric side from its request until the ackn
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_ahb_crossing.command_push_valid", "u_ahb_crossing.command_push_index", "u_ahb_crossing.command_push_payload"]
+reason = "the push that an access carries is held with its command from the request until the acknowledge has fallen, and the core loads it in the cycles after it has taken the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_crossing.read_data"]
 to = ["u_ahb.ahb_hrdata"]
 reason = "read data is held by the core from its acknowledge until the request falls, and the fabric captures it on the synchronized acknowledge"
