@@ -181,3 +181,33 @@ bench-part-netlists: $(BUILD)/$(PART)/synth/$(PART).v $(BUILD)/$(PART)/layout/6_
 	test $$failed -eq 0
 
 SIGNOFF_SCRIPTS += bench-part-netlists
+
+# The five fault runs on the RTL of an earlier commit, with this checkout's patched testbench.
+# On commit 6e35988, before the mends, each must fail in both builds; the target fails unless
+# every run does.
+REPRODUCE_COMMIT ?= 6e35988
+REPRODUCE_RUNS := ready_after_null restart_under_traffic reset_in_bist reset_in_read rate_bound
+REPRODUCE_DIR := $(SET_DIR)/reproduce/$(REPRODUCE_COMMIT)
+
+.PHONY: bench-reproduce
+bench-reproduce: $(BENCH_COPY)/sources.stamp
+	@rm -rf $(REPRODUCE_DIR); mkdir -p $(REPRODUCE_DIR)/logs
+	git archive $(REPRODUCE_COMMIT) rtl | tar -x -C $(REPRODUCE_DIR)
+	@{ echo "+define+FUNCTIONAL";$(if $(BENCH_DEFINE), echo "+define+$(BENCH_DEFINE)";) \
+	  printf '%s\n' $(addprefix $(REPRODUCE_DIR)/,$(BENCH_RTL)) $(BENCH_MODELS) $(BENCH_TB); } > $(REPRODUCE_DIR)/files.f
+	verilator --binary --timing -Wno-fatal -j $(BENCH_THREADS) --top-module eqam_tb --timescale 1ns/1ps \
+	    -Mdir $(REPRODUCE_DIR)/verilator -o eqam_tb -f $(REPRODUCE_DIR)/files.f > $(REPRODUCE_DIR)/build.log 2>&1 \
+	    || { grep -m 20 '%Error' $(REPRODUCE_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(REPRODUCE_RUNS); do \
+	    $(REPRODUCE_DIR)/verilator/eqam_tb +test=$$run +verilator+error+limit+1000 +period_ns=$(BENCH_PERIOD_NS) \
+	        > $(REPRODUCE_DIR)/logs/$$run.log 2>&1; \
+	    if grep -q '^BENCH PASS' $(REPRODUCE_DIR)/logs/$$run.log && ! grep -q '%Error' $(REPRODUCE_DIR)/logs/$$run.log; then \
+	        echo "$$run: passes on $(REPRODUCE_COMMIT)"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "$$run: fails on $(REPRODUCE_COMMIT), $$(grep -c 'Assertion failed\|%Error' $(REPRODUCE_DIR)/logs/$$run.log) error lines, first:"; \
+	        grep -m 1 -h 'Assertion failed\|%Error' $(REPRODUCE_DIR)/logs/$$run.log | sed 's/.*tb_pkg.fail: /    /' | cut -c1-240; \
+	    fi; \
+	done; \
+	test $$failed -eq $(words $(REPRODUCE_RUNS))
