@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second reading of the plan added cases 12 to 16, and the first synthesis case 17. Each row gives the failing case, the fix that went into :doc:`spec` and :doc:`interface`, and the test or run that covers it. Test names are the testbench runs listed in ``tb/README.rst``.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. A second reading of the plan added cases 12 to 16, and the first synthesis case 17. Each row gives the failing case, the fix that went into :doc:`spec` and :doc:`interface`, and the test or run that covers it. Test names are the testbench runs listed in ``tb/README.rst`` and, for the runs added by the patched testbench, ``tests/bench/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +248,42 @@ The first plan for ECO 1 put the rate check in the partition's output stage, wit
      - medium
      - The run record compares the clock report, the port skew and flat timing after the ECO with release 1.3's, and the GDS is streamed from the DEF in the database's own folder and checked by the sign-off's DRC and LVS.
      - the sign-off of ``eqam16_top_eco1``, ``make clock-report`` and ``make flat-timing`` on the ECO level (:doc:`../runs/2026-12-27-eco1`)
+
+Faults mended in release 1.5
+----------------------------
+
+Five faults of the shared RTL were seen at the top's ports of releases 1.0 to 1.4 and are mended in both builds in release 1.5, which lays out every level again. Each row names the bench run that fails on the RTL before the mends (``make bench-reproduce``, commit 6e35988) and passes after them. Their rows are numbered F1 to F5, and the runs are in :doc:`../runs/2026-12-27-faults`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A slot that the top answers (a null packet after a missed deadline, or the wait after a count) ends with position 46, and the same trellis group requests the next slot's position 0. When a checked beat of a partition-mate takes the forward register in the cycle after, the top's fill beat for position 46 waits, and the ready for position 0 rises one or two cycles late, so C is 158 or 157 for a mux that presents in the first cycle of its ready.
+     - high
+     - The top's answer to position 46 is granted in the cycle the request for position 0 arrives, whatever else the partition receives. A fill beat that cannot use the forward register waits in a bit of its own ahead of the checked beats, which queue in arrival order (:doc:`spec`, Normal operation).
+     - ``ready_after_null`` in both builds, with partition-mate beats presented against the top's answer
+   * - F2
+     - After a core reset, fabric accesses back to back take the crossing every time it comes free, so the register push waits and every channel but the first stays stopped as long as the accesses go on.
+     - high
+     - Every configuration write and core read carries one waiting channel's push, so every handshake pushes at least one channel and no access waits longer (:doc:`interface`, Resets).
+     - ``restart_under_traffic`` in both builds, with 400 counter reads and with 300 ``CH_INCR`` writes back to back
+   * - F3
+     - A core reset during BIST cleared ``A_BIST_EN`` and the memory enables together, with an SRAM operation in the cycle before.
+     - high
+     - ``A_BIST_EN`` has no reset and falls on the edge after the memory enables (:doc:`spec`, BIST).
+     - ``reset_in_bist`` in both builds, with twelve core resets through March C- and the SRAMs' idle-cycle rule counted by the bench
+   * - F4
+     - A core read answered by the core just before a core reset ended OKAY with 0, because the reset cleared the read data while the fabric was still taking it.
+     - medium
+     - The read data has no reset and loads only when the core samples a register, so an answered read ends OKAY with the value sampled before the reset, at one of the first three ``hclk`` edges after ``rst_n`` falls (:doc:`interface`, Accesses during a crossing or a reset).
+     - ``reset_in_read`` in both builds, with the fall of ``rst_n`` swept over 100 ns around the end of the read
+   * - F5
+     - The twelve-channel build and the derivative's RTL before release 1.4 accepted a ``CH_INCR`` above the rate bound, after which a partition sent stale labels.
+     - high
+     - Both builds' AHB slaves reject an increment above ``0x0FFF_FFFF`` (:doc:`spec`, Rate bound).
+     - ``rate_bound`` in both builds at 9 and 12 Msymbol/s, and the registers run's writes at and above the bound

@@ -308,7 +308,7 @@ Resets
    * - ``rst_n``
      - Asserts asynchronously and has no budget at the pin. It is released through two ``core_clk`` flops at the top and two more in each partition.
      - 8 ``core_clk`` cycles and 3 ``hclk`` cycles
-     - Every channel stops, ``st_ready`` and ``sym_stb`` fall at once, and the counters and BIST results clear. Accesses to core registers end with ERROR. When it ends, the registers cross again and every enabled channel restarts from label 0 with a fill pass.
+     - Every channel stops, ``st_ready`` and ``sym_stb`` fall at once, and the counters and BIST results clear. A BIST run stops with the SRAMs' idle cycle kept. Accesses to core registers end with ERROR, except a read already answered, which may end OKAY with the value sampled before the reset. When it ends, the registers cross again and every enabled channel raises its first ready within 3,600 core cycles (3,500 in the twelve-channel build), whatever the fabric does.
    * - ``hresetn``
      - Synchronous to ``hclk`` and timed as an AHB input (10 ns). A copy released through two ``core_clk`` flops resets the core shadows and the core half of every crossing.
      - 3 ``hclk`` cycles and 8 ``core_clk`` cycles

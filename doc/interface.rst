@@ -1,13 +1,13 @@
 Alturas-EQAM interface
 ======================
 
-This page gives everything that can be seen at the ports and registers of the top, ``eqam_top`` in release 1.0 and ``eqam16_top`` in the derivative, and the partition pins that the top drives. A testbench that follows it needs nothing else, apart from the encoding rules and the latency definition in :doc:`spec`. Widths are given in ``NCH``, the number of channels, which is 12 in release 1.0 (``CHANNELS`` = 3) and 16 in the derivative (``CHANNELS`` = 4). The ports whose width differs are these:
+This page gives everything that can be seen at the ports and registers of the top, ``eqam_top`` in the twelve-channel build and ``eqam16_top`` in the derivative, and the partition pins that the top drives. A testbench that follows it needs nothing else, apart from the encoding rules and the latency definition in :doc:`spec`. Widths are given in ``NCH``, the number of channels, which is 12 in the twelve-channel build (``CHANNELS`` = 3) and 16 in the derivative (``CHANNELS`` = 4). The ports whose width differs are these:
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Release 1.0
+     - Twelve-channel build
      - Derivative
    * - ``st_ready``
      - ``[11:0]``
@@ -113,7 +113,7 @@ Top ports
      - in, out
      - 20 or 21
      - shift
-     - bits ``4p+i`` are chain ``i`` of partition ``p``, and the top's own chains follow from bit 16. In release 1.0 these are three ``core_clk`` chains (bits 16 to 18) and one ``hclk`` chain (bit 19). In the derivative they are four ``core_clk`` chains (bits 16 to 19) and one ``hclk`` chain (bit 20). ``scan_out`` is 0 in functional use
+     - bits ``4p+i`` are chain ``i`` of partition ``p``, and the top's own chains follow from bit 16. In the twelve-channel build these are three ``core_clk`` chains (bits 16 to 18) and one ``hclk`` chain (bit 19). In the derivative they are four ``core_clk`` chains (bits 16 to 19) and one ``hclk`` chain (bit 20). ``scan_out`` is 0 in functional use
 
 Every input is captured in a register at the port and every output leaves from a register.
 
@@ -232,7 +232,7 @@ Register map
 
 Bits that the table does not name read as 0 and are ignored on writes. A ``BIST_CTRL`` write with ``START`` = 0 does nothing.
 
-The channel blocks at 0x100 and 0x200 have room for 16 channels, ``c`` = 0 to 15. The derivative maps all 16. Release 1.0 maps ``c`` = 0 to 11, and the blocks of channels 12 to 15 are unmapped addresses.
+The channel blocks at 0x100 and 0x200 have room for 16 channels, ``c`` = 0 to 15. The derivative maps all 16. The twelve-channel build maps ``c`` = 0 to 11, and the blocks of channels 12 to 15 are unmapped addresses.
 
 Each partition has five flags in ``BIST_RESULT``, one for each bank in bank order and then one for the context SRAM. Bank ``i`` is the bank of local channel ``i`` (:doc:`spec`, Bank map). The derivative uses every bit, and bits 30:20 read 0 in both builds.
 
@@ -240,7 +240,7 @@ Each partition has five flags in ``BIST_RESULT``, one for each bank in bank orde
    :header-rows: 1
 
    * - Bit
-     - Release 1.0
+     - Twelve-channel build
      - Derivative
    * - ``5p``
      - bank 0
@@ -327,7 +327,7 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - 8 ``core_clk`` cycles and 3 ``hclk`` cycles
-     - every channel stops, ``st_ready`` and ``sym_stb`` fall at once, counters and BIST results clear. When it ends, the registers cross again and every enabled channel restarts from label 0 with a fill pass. Whatever the fabric does meanwhile, every channel's registers reach the core within 12 ``hclk`` cycles a channel after ``CORE_UP`` rises (192 in the derivative, 144 in release 1.0), and every enabled channel raises its first ``st_ready`` within 3,600 core cycles of the end of ``rst_n`` (3,500 in release 1.0)
+     - every channel stops, ``st_ready`` and ``sym_stb`` fall at once, counters and BIST results clear. When it ends, the registers cross again and every enabled channel restarts from label 0 with a fill pass. Whatever the fabric does meanwhile, every channel's registers reach the core within 12 ``hclk`` cycles a channel after ``CORE_UP`` rises (192 in the derivative, 144 in the twelve-channel build), and every enabled channel raises its first ``st_ready`` within 3,600 core cycles of the end of ``rst_n`` (3,500 in the twelve-channel build)
    * - ``hresetn`` alone
      - 3 ``hclk`` cycles and 8 ``core_clk`` cycles
      - the registers return to their reset values, so every channel is disabled. The core shadows and counters clear at once, and the channels stop. A BIST run stops and ``BIST_RESULT`` clears
@@ -338,7 +338,7 @@ Resets
 Partition pins
 --------------
 
-The partitions ``eqam_part`` (release 1.0) and ``eqam16_part`` (derivative) have these pins, sized by ``CHANNELS``, 3 and 4. ``in_chan`` is 2 bits in both. Every input and output is registered at the pin edge inside the partition.
+The partitions ``eqam_part`` (twelve channels) and ``eqam16_part`` (derivative) have these pins, sized by ``CHANNELS``, 3 and 4. ``in_chan`` is 2 bits in both. Every input and output is registered at the pin edge inside the partition.
 
 .. list-table::
    :header-rows: 1

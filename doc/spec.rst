@@ -1,7 +1,7 @@
 Alturas-EQAM specification
 ==========================
 
-Alturas-EQAM is the ITU-T J.83 Annex B encoder bank of the cable node chip. It takes MPEG-2 transport packets from the stream mux and drives streams of 64-QAM or 256-QAM symbol labels to the modulator bank. The bank is four hardened copies of one encoder partition under a top level. Release 1.0 drives 12 streams, three from each copy of ``eqam_part`` under ``eqam_top``. The sixteen-channel derivative drives 16 streams, four from each copy of ``eqam16_part`` under ``eqam16_top``. Both are built on IHP SG13G2 with the current SRAM release and run at 105 MHz.
+Alturas-EQAM is the ITU-T J.83 Annex B encoder bank of the cable node chip. It takes MPEG-2 transport packets from the stream mux and drives streams of 64-QAM or 256-QAM symbol labels to the modulator bank. The bank is four hardened copies of one encoder partition under a top level. The twelve-channel build drives 12 streams, three from each copy of ``eqam_part`` under ``eqam_top``. The sixteen-channel derivative drives 16 streams, four from each copy of ``eqam16_part`` under ``eqam16_top``. Both are built on IHP SG13G2 with the current SRAM release and run at 105 MHz.
 
 This document is the plan of record for both builds. Where they differ, the figure of each build is given. The ports and registers, with every rule that can be seen from outside, are in :doc:`interface`. The floorplan, power grid and clock tree are in :doc:`floorplan`. The findings of the design review and their fixes are in :doc:`design_review`.
 
@@ -15,19 +15,19 @@ Levels and sizing
      - Module
      - Contents
    * - partition
-     - ``eqam_part`` in release 1.0, ``eqam16_part`` in the derivative (``u_part0`` to ``u_part3``, north to south)
+     - ``eqam_part`` in the twelve-channel build, ``eqam16_part`` in the derivative (``u_part0`` to ``u_part3``, north to south)
      - one time-shared encoder, ``CHANNELS`` channel timelines, ``CHANNELS`` interleaver banks, one context SRAM, one BIST slave
    * - top
-     - ``eqam_top`` in release 1.0, ``eqam16_top`` in the derivative
+     - ``eqam_top`` in the twelve-channel build, ``eqam16_top`` in the derivative
      - stream ingress, sync check, null insertion and resynchronization, west-strip pipelines, AHB-Lite slave and registers, clock-domain crossings, BIST sequencer, output port registers, reset synchronizers
 
-``CHANNELS`` is a constant in the package ``eqam_pkg``, which each build reads from its own file. The plan allowed 4 or 3 and chose by the cell count of the first synthesis against the planned 79,000 placed cells. The whole bank synthesized to 87,800 cells with 4 channels and 68,500 with 3, and placement, scan and the clock tree add about 15%, which gives about 101,000 and 79,000 placed cells. Release 1.0 therefore has ``CHANNELS`` = 3 and carries 12 channels (108 symbol outputs, 16 SRAMs). The figures are in ``runs/``. The RTL still elaborates and runs with 4, which is the sixteen-channel derivative. Partition ``k`` carries channels ``CHANNELS*k`` to ``CHANNELS*k+CHANNELS-1``, so channel ``c`` is slot ``c % CHANNELS`` of partition ``c / CHANNELS``. In the derivative, for example, channel 9 is slot 1 of ``u_part2``. The partition is instantiated without a parameter override.
+``CHANNELS`` is a constant in the package ``eqam_pkg``, which each build reads from its own file. The plan allowed 4 or 3 and chose by the cell count of the first synthesis against the planned 79,000 placed cells. The whole bank synthesized to 87,800 cells with 4 channels and 68,500 with 3, and placement, scan and the clock tree add about 15%, which gives about 101,000 and 79,000 placed cells. The twelve-channel build therefore has ``CHANNELS`` = 3 and carries 12 channels (108 symbol outputs, 16 SRAMs). The figures are in ``runs/``. The RTL still elaborates and runs with 4, which is the sixteen-channel derivative. Partition ``k`` carries channels ``CHANNELS*k`` to ``CHANNELS*k+CHANNELS-1``, so channel ``c`` is slot ``c % CHANNELS`` of partition ``c / CHANNELS``. In the derivative, for example, channel 9 is slot 1 of ``u_part2``. The partition is instantiated without a parameter override.
 
 .. list-table::
    :header-rows: 1
 
    * - Build
-     - Release 1.0
+     - Twelve-channel build
      - Derivative
    * - package
      - ``rtl/eqam_pkg.sv``
@@ -45,7 +45,7 @@ Levels and sizing
      - ``eqam_part``, ``eqam_top``
      - ``eqam16_part``, ``eqam16_top``
 
-Both builds come from one RTL. The build chooses the package, and the two packages differ only in ``CHANNELS`` and in the number of the top's own scan chains (`Scan`_). ``eqam16_part`` is the shared partition under its own name, and ``eqam16_top`` is release 1.0's top with the hardened ``eqam16_part`` in place of ``eqam_part``. The hardened modules and GDS cells carry the level names, so a chip can never take a view of one build for the other. A fault found in shared RTL is mended in both builds. ``make signoff`` builds and signs off the twelve-channel build first, then the derivative, and fails unless each build's final DEF and GDS are equal by SHA-256 to those of its release record (``make check-release``).
+Both builds come from one RTL. The build chooses the package, and the two packages differ only in ``CHANNELS`` and in the number of the top's own scan chains (`Scan`_). ``eqam16_part`` is the shared partition under its own name, and ``eqam16_top`` is the twelve-channel build's top with the hardened ``eqam16_part`` in place of ``eqam_part``. The hardened modules and GDS cells carry the level names, so a chip can never take a view of one build for the other. A fault found in shared RTL is mended in both builds. ``make signoff`` builds and signs off the twelve-channel build first, then the derivative, and fails unless each build's final DEF and GDS are equal by SHA-256 to those of its release record (``make check-release``).
 
 The partition outline follows from a starting utilization of 52%. At RTL freeze the standard cells of the partition take 285,821 um2 at floorplan (scan flops at their scan size), and the three banks and the context SRAM with their keep-outs take 917,707 um2. The core therefore needs 285,821 / 0.52 + 917,707 = 1,467,363 um2, which at a 2 to 1 aspect ratio, rounded out to the row and site grid, gives 1,713.12 x 858.06 um (1,469,960 um2). The top outline, 2,113.44 x 3,522.96 um, adds a 300 um west strip, a 100 um east strip and 30 um channels between the four partitions, rounded out to its row and site grid. Both outlines are fixed figures in the floorplan scripts, because chip integration builds around the partition's LEF and a later netlist change must not move either of them. The floorplan stops when the cells at floorplan no longer fit: in the partition when cells / 0.52 plus the SRAMs and keep-outs exceed the outline, at the top when the cells take more than 52% of the rows in the strips.
 
@@ -71,9 +71,9 @@ Clocks, resets and modes
 
 The timing modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. Corners are the kit's slow (1.08 V, 125 C), typical and fast corners. Setup uses 0.3 ns of uncertainty and hold 0.05 ns, with 5% OCV derates.
 
-In the derivative the transition at every pin of a clock path is held to 0.25 ns, at every corner and in both modes. A register's clock pin is usually held to 150 ps at the typical corner, and cells at the slow corner switch about 1.7 times slower than at typical, which gives 255 ps, taken down to 0.25 ns. ``make signoff`` reads the slew at every pin of each clock tree of the derivative's levels at each corner and in each mode, and fails where one is over the limit. Release 1.0's constraints set no transition limit on clock paths.
+In the derivative the transition at every pin of a clock path is held to 0.25 ns, at every corner and in both modes. A register's clock pin is usually held to 150 ps at the typical corner, and cells at the slow corner switch about 1.7 times slower than at typical, which gives 255 ps, taken down to 0.25 ns. ``make signoff`` reads the slew at every pin of each clock tree of the derivative's levels at each corner and in each mode, and fails where one is over the limit. The twelve-channel build's constraints set no transition limit on clock paths.
 
-Each partition has its own ``core_clk`` tree inside it, and the top's tree drives the partitions' clock pins and the top's own registers. Paths between the levels are timed flat, so any skew between the top's registers and the partitions' is seen there. In the derivative the top's registers are clocked within about 0.2 ns of the partitions' at every corner (mean insertion 3.51 ns against 3.30 to 3.37 ns at slow). Release 1.0's top registers are clocked ahead of its partitions' by about 0.59 ns at slow and 0.17 ns at fast, which its flat timing covers. :doc:`floorplan` gives how each tree was built.
+Each partition has its own ``core_clk`` tree inside it, and the top's tree drives the partitions' clock pins and the top's own registers. Paths between the levels are timed flat, so any skew between the top's registers and the partitions' is seen there. In the derivative the top's registers are clocked within about 0.2 ns of the partitions' at every corner (mean insertion 3.51 ns against 3.30 to 3.37 ns at slow). The twelve-channel build's top registers are clocked ahead of its partitions' by about 0.59 ns at slow and 0.17 ns at fast, which its flat timing covers. :doc:`floorplan` gives how each tree was built.
 
 Data flow
 ---------
@@ -219,13 +219,13 @@ The lead is therefore C plus the 5 cycles of the outgoing ready path (``REQUEST_
 Derivation of the lead
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The lead must cover the worst case, in which every channel asks for two beats in the same cycle and every channel of one partition starts a trellis group in the same cycle. The derivative sets the lead, because its 16 channels pile up 32 beats and its four channels to a partition need 72 cycles of turns. In release 1.0 a beat can still be taken as late as the 32-cycle deadline, so the pile-up row is the same, and the three channels of a partition need 54 cycles of turns. In core cycles:
+The lead must cover the worst case, in which every channel asks for two beats in the same cycle and every channel of one partition starts a trellis group in the same cycle. The derivative sets the lead, because its 16 channels pile up 32 beats and its four channels to a partition need 72 cycles of turns. In the twelve-channel build a beat can still be taken as late as the 32-cycle deadline, so the pile-up row is the same, and the three channels of a partition need 54 cycles of turns. In core cycles:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Release 1.0
+     - Twelve-channel build
      - Derivative
    * - lead strobe to ``st_ready`` at the port
      - 5
@@ -270,7 +270,7 @@ When a request arrives and the channel is aligned, ``st_ready[c]`` rises. It fal
 - Position 0 must have ``st_sop`` = 1 and a first byte of 0x47.
 - Positions 1 to 46 must have ``st_sop`` = 0.
 
-A checked beat is forwarded to its partition unchanged. Each partition takes one beat a cycle from the top's forward register: a checked beat, or a null or fill beat that the top owes for one of the partition's channels, in turn among the channels. A channel that owes its answer to position 46 of a slot that the top answers, while the request for the next slot's position 0 is already in, is answered in that cycle whatever else the partition receives, so its ready rises on the next edge as after any other slot and C keeps its value. If the register is taken, that fill beat waits in a bit of its own and goes ahead of every checked beat, and the checked beats wait in arrival order in a queue of ``CHANNELS`` - 1 entries. A beat then reaches its partition at most 2 cycles late in release 1.0 and 3 in the derivative, which the lead's margin covers (`Derivation of the lead`_).
+A checked beat is forwarded to its partition unchanged. Each partition takes one beat a cycle from the top's forward register: a checked beat, or a null or fill beat that the top owes for one of the partition's channels, in turn among the channels. A channel that owes its answer to position 46 of a slot that the top answers, while the request for the next slot's position 0 is already in, is answered in that cycle whatever else the partition receives, so its ready rises on the next edge as after any other slot and C keeps its value. If the register is taken, that fill beat waits in a bit of its own and goes ahead of every checked beat, and the checked beats wait in arrival order in a queue of ``CHANNELS`` - 1 entries. A beat then reaches its partition at most 2 cycles late in the twelve-channel build and 3 in the derivative, which the lead's margin covers (`Derivation of the lead`_).
 
 Deadlines and null packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,7 +322,7 @@ Local channel ``i`` of a partition (slot ``i``) owns bank ``i``, the instance ``
    :header-rows: 1
 
    * - SRAM
-     - Release 1.0
+     - Twelve-channel build
      - Derivative
    * - bank 0
      - north row, R0, pins facing south
@@ -345,7 +345,7 @@ At each visit of branch ``b > 0`` the bank word is read and the symbol at the po
 Context map
 ~~~~~~~~~~~
 
-The context SRAM is one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` through the wrapper ``ctx_ram``. Word ``128*c + b`` holds the 7-bit pointer of branch ``b`` of local channel ``c`` in bits 6:0. The other bits are written as zero and never read. With four channels the derivative uses all 512 words, and release 1.0 uses words 0 to 383. The per-channel state of the other units stays in clock-gated registers, because it is read and written every turn.
+The context SRAM is one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` through the wrapper ``ctx_ram``. Word ``128*c + b`` holds the 7-bit pointer of branch ``b`` of local channel ``c`` in bits 6:0. The other bits are written as zero and never read. With four channels the derivative uses all 512 words, and the twelve-channel build uses words 0 to 383. The per-channel state of the other units stays in clock-gated registers, because it is read and written every turn.
 
 A pointer is read at the start of a visit and written back, incremented, within the same turn's pipeline. The next read of the same word is the next visit of the same branch of the same channel, at least ``I`` = 8 turns (24 cycles) later, by which time the write has completed. No bypass is needed, and an assertion in the RTL holds that no context read falls on an address with a write still in flight.
 
@@ -361,7 +361,7 @@ Encoder turn
 
 The encoder runs in turns of three cycles. In each turn it serves at most one channel and one RS symbol of that channel. A channel is eligible when it is running, its next RS symbol's input is present (an information symbol needs its bits in the channel's input buffer, a check or extension symbol needs nothing), and its downstream bit buffer has room for the symbol. The eligible channel after the one served last, in channel order, is chosen. The throughput figure is busy turns times three, divided by RS symbols encoded, so it is 3.0 by construction as long as the encoder keeps up, which the throughput run tests.
 
-The budget is at most four cycles per RS symbol, and its hardest case is a partition of the derivative with four 256-QAM channels. A 256-QAM FEC frame carries 88 x 128 = 11,264 RS symbols in 2,076 trellis groups, which are 10,380 symbol periods. At the nominal 5.360537 Msymbol/s a frame lasts 1.93637 ms, and four channels at four cycles per RS symbol need 4 x 11,264 x 4 = 180,224 cycles in that time, or 93.07 MHz. The 105 MHz clock is 12.8% above that need. The throughput run raises every channel to 6.047 Msymbol/s (10,380 x 105 MHz / 180,224), where four channels need exactly four cycles per RS symbol. The three-cycle turn stays inside the budget at that rate. Release 1.0 has three channels to a partition and needs three quarters of these cycles.
+The budget is at most four cycles per RS symbol, and its hardest case is a partition of the derivative with four 256-QAM channels. A 256-QAM FEC frame carries 88 x 128 = 11,264 RS symbols in 2,076 trellis groups, which are 10,380 symbol periods. At the nominal 5.360537 Msymbol/s a frame lasts 1.93637 ms, and four channels at four cycles per RS symbol need 4 x 11,264 x 4 = 180,224 cycles in that time, or 93.07 MHz. The 105 MHz clock is 12.8% above that need. The throughput run raises every channel to 6.047 Msymbol/s (10,380 x 105 MHz / 180,224), where four channels need exactly four cycles per RS symbol. The three-cycle turn stays inside the budget at that rate. The twelve-channel build has three channels to a partition and needs three quarters of these cycles.
 
 Rate bound
 ----------
@@ -389,12 +389,12 @@ The crossing has one change in flight at a time. A write to a channel's configur
 BIST
 ----
 
-A March C- sequencer in the top, in the ``core_clk`` domain, broadcasts operations (address, write or read, data value) to a BIST slave in each partition. The slave applies them to its ``CHANNELS`` banks and the context SRAM (four SRAMs in release 1.0 and five in the derivative) through their BIST ports, compares read data with the expected word one cycle later, and keeps a sticky fail flag for each SRAM. Addresses 512 and above are applied to the banks only. The sequencer leaves at least one idle cycle before and after ``A_BIST_EN`` changes, as the SRAM requires. A core reset in the middle of a run clears the memory enables at once and ``A_BIST_EN`` one cycle later, so the idle cycle holds then too. BIST runs only while every channel is disabled.
+A March C- sequencer in the top, in the ``core_clk`` domain, broadcasts operations (address, write or read, data value) to a BIST slave in each partition. The slave applies them to its ``CHANNELS`` banks and the context SRAM (four SRAMs in the twelve-channel build and five in the derivative) through their BIST ports, compares read data with the expected word one cycle later, and keeps a sticky fail flag for each SRAM. Addresses 512 and above are applied to the banks only. The sequencer leaves at least one idle cycle before and after ``A_BIST_EN`` changes, as the SRAM requires. A core reset in the middle of a run clears the memory enables at once and ``A_BIST_EN`` one cycle later, so the idle cycle holds then too. BIST runs only while every channel is disabled.
 
 Clock gating
 ------------
 
-A register behind a clock gate draws almost no clock power while it holds. Both builds gate the per-channel state of the partition's units (30 gates in release 1.0's partition, 40 in the derivative's). From release 1.2 the derivative also gates the registers in the table below, which the power breakdown of release 1.1 showed holding in almost every cycle (:doc:`../runs/2026-12-26-power-recovery`). Each gate is a ``clock_gate`` placed near its registers. Its enable is a register, or a short function of registers of its own clock domain, and its test enable is ``scan_en``. A register behind a gate loads in every cycle in which the gate is open, so the gate is its only enable. In scan shift every gate is open and every register shifts.
+A register behind a clock gate draws almost no clock power while it holds. Both builds gate the per-channel state of the partition's units (30 gates in the twelve-channel build's partition, 40 in the derivative's). From release 1.2 the derivative also gates the registers in the table below, which the power breakdown of release 1.1 showed holding in almost every cycle (:doc:`../runs/2026-12-26-power-recovery`). Each gate is a ``clock_gate`` placed near its registers. Its enable is a register, or a short function of registers of its own clock domain, and its test enable is ``scan_en``. A register behind a gate loads in every cycle in which the gate is open, so the gate is its only enable. In scan shift every gate is open and every register shifts.
 
 .. list-table::
    :header-rows: 1
@@ -441,4 +441,4 @@ Nothing changes at a port in any cycle. The configuration of a channel can chang
 Scan
 ----
 
-Full scan, with scan flops swapped in after the floorplan and chains stitched by placement. Chains stay inside one clock domain and hold at most about 1,000 flops, and none ends on a synchronizer's first stage. Each partition has 4 chains in both builds, about 940 flops each in the derivative's partition. The top passes the 16 partition chains to its ports and adds chains of its own. In release 1.0 it has 3 on ``core_clk`` and 1 on ``hclk``, 20 scan ports in all. The plan had 2 chains on ``core_clk``, but the top holds about 2,600 ``core_clk`` flops, so a third chain keeps each near 870. The derivative's top synthesizes to 3,179 ``core_clk`` flops and 746 ``hclk`` flops. Three ``core_clk`` chains would hold about 1,060 each, so it has 4 on ``core_clk`` (about 795 each) and 1 on ``hclk``, 21 scan ports in all. Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with ``scan_en`` on the test enable.
+Full scan, with scan flops swapped in after the floorplan and chains stitched by placement. Chains stay inside one clock domain and hold at most about 1,000 flops, and none ends on a synchronizer's first stage. Each partition has 4 chains in both builds, about 940 flops each in the derivative's partition. The top passes the 16 partition chains to its ports and adds chains of its own. In the twelve-channel build it has 3 on ``core_clk`` and 1 on ``hclk``, 20 scan ports in all. The plan had 2 chains on ``core_clk``, but the top holds about 2,600 ``core_clk`` flops, so a third chain keeps each near 870. The derivative's top synthesizes to 3,179 ``core_clk`` flops and 746 ``hclk`` flops. Three ``core_clk`` chains would hold about 1,060 each, so it has 4 on ``core_clk`` (about 795 each) and 1 on ``hclk``, 21 scan ports in all. Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with ``scan_en`` on the test enable.
