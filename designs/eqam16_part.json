@@ -45,18 +45,18 @@
       "rtl/eqam16/ahb_slave.sv",
       "rtl/bist_sequencer.sv",
       "rtl/eqam16/eqam16_top.sv",
-      "tb/tb_pkg.sv",
-      "tb/tb_ahb_master.sv",
-      "tb/tb_stream_mux.sv",
-      "tb/tb_symbol_check.sv",
-      "tb/eqam_tb.sv"
+      "build/bench/src/tb/tb_pkg.sv",
+      "build/bench/src/tb/tb_ahb_master.sv",
+      "build/bench/src/tb/tb_stream_mux.sv",
+      "build/bench/src/tb/tb_symbol_check.sv",
+      "build/bench/src/tb/eqam_tb.sv"
     ],
     "inc": [],
     "defines": [
       "EQAM16"
     ],
     "data": [
-      "tb/vectors16"
+      "build/bench/src/tb/vectors16"
     ],
     "seconds": 40,
     "instance": "dut.u_part0",
@@ -72,7 +72,12 @@
       "+test=reset_fabric",
       "+test=reset_crossing",
       "+test=reset_random +seed=1 +ctx_stuck=31",
-      "+test=reset_random +seed=2 +sram_stuck=63"
+      "+test=reset_random +seed=2 +sram_stuck=63",
+      "+test=ready_after_null",
+      "+test=restart_under_traffic",
+      "+test=reset_in_bist",
+      "+test=reset_in_read",
+      "+test=rate_bound"
     ]
   },
   "spec": "doc/spec.rst",
