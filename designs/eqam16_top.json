@@ -75,20 +75,15 @@
       "+test=workload",
       "+test=throughput",
       "+test=aligned",
-      "+test=late",
+      "+test=late +then=ready_after_null",
       "+test=errors",
       "+test=races",
-      "+test=registers",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_crossing",
+      "+test=registers +then=rate_bound",
+      "+test=reset_core +then=reset_in_read",
+      "+test=reset_fabric +then=reset_in_bist",
+      "+test=reset_crossing +then=restart_under_traffic",
       "+test=reset_random +seed=1 +ctx_stuck=31",
-      "+test=reset_random +seed=2 +sram_stuck=63",
-      "+test=ready_after_null",
-      "+test=restart_under_traffic",
-      "+test=reset_in_bist",
-      "+test=reset_in_read",
-      "+test=rate_bound"
+      "+test=reset_random +seed=2 +sram_stuck=63"
     ]
   },
   "spec": "doc/spec.rst",
