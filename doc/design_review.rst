@@ -252,7 +252,7 @@ The first plan for ECO 1 put the rate check in the partition's output stage, wit
 Faults mended in release 1.5
 ----------------------------
 
-Five faults of the shared RTL were seen at the top's ports of releases 1.0 to 1.4 and are mended in both builds in release 1.5, which lays out every level again. Each row names the bench run that fails on the RTL before the mends (``make bench-reproduce``, commit 6e35988) and passes after them. Their rows are numbered F1 to F5, and the runs are in :doc:`../runs/2026-12-27-faults`.
+Five faults of the shared RTL were seen at the top's ports of releases 1.0 to 1.4 and are mended in both builds in release 1.5, which lays out every level again. Each row names the bench test that fails on the RTL before the mends (``make bench-reproduce``, commit 6e35988) and passes after them. Their rows are numbered F1 to F5, and the runs are in :doc:`../runs/2026-12-27-faults`.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +276,7 @@ Five faults of the shared RTL were seen at the top's ports of releases 1.0 to 1.
      - A core reset during BIST cleared ``A_BIST_EN`` and the memory enables together, with an SRAM operation in the cycle before.
      - high
      - ``A_BIST_EN`` has no reset and falls on the edge after the memory enables (:doc:`spec`, BIST).
-     - ``reset_in_bist`` in both builds, with twelve core resets through March C- and the SRAMs' idle-cycle rule counted by the bench
+     - ``reset_in_bist`` in both builds, with twelve core resets through March C-, where the SRAM models' own check of the idle cycle fails the run
    * - F4
      - A core read answered by the core just before a core reset ended OKAY with 0, because the reset cleared the read data while the fabric was still taking it.
      - medium
