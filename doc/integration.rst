@@ -3,7 +3,7 @@ Alturas-EQAM integration
 
 The encoder bank goes into the chip as one hard block, ``eqam_top``. It holds the four copies of the partition ``eqam_part`` in one column between a west and an east strip of top-level logic, and it carries its own TopMetal2 supply straps, which are also its supply pins. This page gives what the chip needs to place, feed, clock, reset and test the block. The ports, registers and their rules are in :doc:`interface`, and the floorplan of both levels is in :doc:`floorplan`.
 
-Every figure comes from the runs of release 1.0, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of the release commit, and each table names the check or run that gave it (see `Runs cited`_). The hand-off SDC files and their read-back are those of release 1.3, whose writer serves both builds. The last sections give the sixteen-channel derivative, ``eqam16_top``, at release 1.3, with the figures of release 1.3's runs, its spare cells and the fill that the chip must add, and then release 1.4, the same top after metal-only ECO 1. A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout.
+Every figure comes from the runs of release 1.0, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of the release commit, and each table names the check or run that gave it (see `Runs cited`_). The hand-off SDC files and their read-back are those of release 1.3, whose writer serves both builds. The last sections give the sixteen-channel derivative, ``eqam16_top``, at release 1.3, with the figures of release 1.3's runs, its spare cells and the fill that the chip must add, and then release 1.4, the same top after metal-only ECO 1. A figure marked *estimate* rests on an abstract (a LEF or Liberty view, or the power of the partition's own run) rather than on a layout. Release 1.5 lays out every level of both builds again from the RTL with five faults mended (`Release 1.5`_). Its own figures are in :doc:`release-1.5`, and a figure of an earlier release below stands where that page gives none.
 
 Views
 -----
@@ -546,6 +546,31 @@ Release 1.4 is ``eqam16_top`` after ECO 1, signed off as ``eqam16_top_eco1``, wi
      - the arcs of the AHB and ``hclk`` pins, by about a picosecond, because the ``hclk`` tree's wires see new neighbours
 
 The figures of release 1.3 in this section hold for release 1.4 except where :doc:`release-1.4` gives its own.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 mends five faults of the shared RTL in both builds and lays out all four levels again with the same floorplans, outlines, pins, supplies, clocks and constraints (:doc:`release-1.5`). The ports, registers and timing budgets are unchanged, so the chip's connections and constraints stay as they were. What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+   * - LEF abstracts, outlines, pins and supply straps
+     - unchanged in place and size
+   * - GDS, DEF, netlists, SPEF and Liberty of every level
+     - new, from the new layouts, in ``build/handoff/`` by ``make handoff``
+   * - ``CH_INCR`` above ``0x0FFF_FFFF``
+     - ERROR in both builds
+   * - restart after a core reset
+     - every enabled channel raises its first ready within 3,600 core cycles of the end of ``rst_n`` (3,500 in the twelve-channel build), whatever the fabric does
+   * - a core reset during BIST
+     - allowed at any time, the SRAMs keep their idle cycle
+   * - a core read answered just before a core reset
+     - ERROR, or OKAY with the value sampled before the reset, by the third ``hclk`` edge after ``rst_n`` falls
+
+ECO 1 of release 1.4 is in the RTL of release 1.5, and the spare cells stand where they stood, so a later metal-only fix follows the recipe above on release 1.5's databases.
 
 Fill
 ~~~~

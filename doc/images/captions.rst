@@ -23,11 +23,7 @@ logic and its Metal2 to Metal5 wiring lie.
 um channels between the partitions carry core_clk and the 26 other nets between the west and east
 strips.
 
-Both routed pictures were made by ``make layout-pictures`` after ``make layout-part layout-top``, with
-the layout scripts of the commit that last changed them. The routed partition holds 16,785 cells
-(315,245 um2, with 774 clock buffers and 87 antenna diodes) in 1713.12 x 858.06 um, and the routed
-top 16,737 cells of its own (361,799 um2, 1,223 clock buffers) in 2113.44 x 3522.96 um, fill not
-counted.
+Both routed pictures were made by ``make layout-pictures`` from the layouts of release 1.5 (layout of commit 093c894). The routed top holds 18,379 cells of its own (369,689 um2, fill not counted) in 2113.44 x 3522.96 um around the routed partition of 1713.12 x 858.06 um.
 
 ``eqam16_part_routed.png`` shows the derivative's routed partition without the supply grid: banks 0
 and 1 in the north corners facing south, banks 2 and 3 in the south corners mirrored to face north,
@@ -37,9 +33,4 @@ registers. The logic fills the channel between the rows, the gap between banks 0
 ``eqam16_top_routed.png`` shows the derivative's routed top on the partition's abstract, with the
 west strip of 347.52 um and the east strip of 50.40 um beside the column of four partitions.
 
-Both derivative pictures were made by ``make layout-pictures SET=eqam16`` on the layout of
-``make layout-part layout-top SET=eqam16``, the partition with the scripts of commit 9d95c27 and the
-top with those of commit edb7959, whose tree builder is given the partition's insertion delay with
-0.9 ns added. The routed partition holds 21,473 cells (397,248 um2) in 1950.24 x 975.24 um, and the
-routed top 19,607 cells of its own (402,051 um2) in 2348.16 x 3991.68 um. Both layouts are those of
-release 1.1.
+Both derivative pictures were made by ``make layout-pictures SET=eqam16`` from the layouts of release 1.5 (layout of commit 093c894). The routed partition is 1950.24 x 975.24 um, and the routed top holds 20,066 cells of its own (434,707 um2) in 2348.16 x 3991.68 um.
