@@ -86,7 +86,7 @@ def render():
         "   :header-rows: 1",
         "",
         "   * - Bank",
-        "     - Release 1.0 (three channels)",
+        "     - Twelve-channel build (three channels)",
         "     - Derivative (four channels)",
         "   * - 0",
         "     - north row, R0",
