@@ -213,7 +213,7 @@ The plan for release 1.3 first handed the derivative off filled, with the kit's 
 Metal-only ECO 1 (release 1.4)
 ------------------------------
 
-The first plan for ECO 1 put the rate check in the partition's output stage, with a spare flop to mute a channel that ran dry. It was reviewed once by working over-rate cases through the partition's RTL, the released clock tree and the spare grid. The fix then moved to the top's AHB slave as a bound on ``CH_INCR``, which needs no flop and leaves the partition as released. Its rows are numbered E1 to E5. The reproduction is in :doc:`../runs/2026-12-27-eco1-reproduction`, the ECO in :doc:`../runs/2026-12-27-eco1` and the release in :doc:`../runs/2026-12-27-release-1.4`.
+The first plan for ECO 1 put the rate check in the partition's output stage, with a spare flop to mute a channel that ran dry. It was reviewed once by working over-rate cases through the partition's RTL, the released clock tree and the spare grid. The fix then moved to the top's AHB slave as a bound on ``CH_INCR``, which needs no flop and leaves the partition as released. Its rows are numbered E1 to E5. The reproduction is in :doc:`../runs/2026-12-27-eco1-reproduction`, the ECO in :doc:`../runs/2026-12-27-eco1` and the release in :doc:`../runs/2026-12-27-release-1.4`. The ECO's make targets named below run at commit 4b2657c.
 
 .. list-table::
    :header-rows: 1
