@@ -251,3 +251,21 @@ One row for each run that decided something. Slack is the worst over the corners
      - 0 / 0
      - 0 / 0
      - 404,471 / 384,693
+   * - :doc:`2026-12-27-faults`
+     - eqam and eqam16 tops
+     - the five fault tests of the patched bench on the RTL before the mends (each fails in both builds, ``make bench-reproduce``) and after them (each passes), with directed benches of the ingress and the crossing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`2026-12-28-release-1.5`
+     - eqam part / top, eqam16 part / top
+     - release 1.5: both builds laid out again from an empty build folder, whole sign-off with ``--record`` of all four levels (SIGNOFF PASS), the project's checks, ``make handoff`` (24 pairs at 0.0000 ns) and the release bars (SIGNOFF PASS at all four levels)
+     - +1.043 / +2.355, +1.045 / +1.624
+     - 0
+     - +0.084 / +0.091, +0.082 / +0.075
+     - 0
+     - 0
+     - 317,535 / 369,689, 402,135 / 434,707
