@@ -136,7 +136,7 @@ CI
     step eqam16_signoff_top_mutants: skipped, the synthesized netlists and function inputs of eqam16 equal their release records
     33 passed, 0 failed, 6 skipped
 
-The run before it, on 4ab7e71, failed the model tests, because the bank map page had been edited by hand and its generator had not: ``test_bank_map_page_is_current`` compares the two. The generator now writes the page as it reads.
+CI passed again on 84d8333, the release notes' commit, in 112 s with the machine otherwise idle (33 passed, 6 skipped). The run before it, on 4ab7e71, failed the model tests, because the bank map page had been edited by hand and its generator had not: ``test_bank_map_page_is_current`` compares the two. The generator now writes the page as it reads.
 
 Not done or not checked
 -----------------------
