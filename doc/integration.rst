@@ -308,7 +308,7 @@ Resets
    * - ``rst_n``
      - Asserts asynchronously and has no budget at the pin. It is released through two ``core_clk`` flops at the top and two more in each partition.
      - 8 ``core_clk`` cycles and 3 ``hclk`` cycles
-     - Every channel stops, ``st_ready`` and ``sym_stb`` fall at once, and the counters and BIST results clear. A BIST run stops with the SRAMs' idle cycle kept. Accesses to core registers end with ERROR, except a read already answered, which may end OKAY with the value sampled before the reset. When it ends, the registers cross again and every enabled channel raises its first ready within 3,600 core cycles (3,500 in the twelve-channel build), whatever the fabric does.
+     - Every channel stops, ``st_ready`` and ``sym_stb`` fall at once, and the counters and BIST results clear. A BIST run stops with the SRAMs' idle cycle kept. Accesses to core registers end with ERROR, except a read already answered, which may end OKAY with the value sampled before the reset. When it ends, the registers cross again and every enabled channel raises its first ready within 3,600 core cycles and one of its symbol periods of the end of ``rst_n`` (3,500 in the twelve-channel build), whatever the fabric does.
    * - ``hresetn``
      - Synchronous to ``hclk`` and timed as an AHB input (10 ns). A copy released through two ``core_clk`` flops resets the core shadows and the core half of every crossing.
      - 3 ``hclk`` cycles and 8 ``core_clk`` cycles
@@ -564,7 +564,7 @@ Release 1.5 mends five faults of the shared RTL in both builds and lays out all 
    * - ``CH_INCR`` above ``0x0FFF_FFFF``
      - ERROR in both builds
    * - restart after a core reset
-     - every enabled channel raises its first ready within 3,600 core cycles of the end of ``rst_n`` (3,500 in the twelve-channel build), whatever the fabric does
+     - every enabled channel raises its first ready within 3,600 core cycles and one of its symbol periods of the end of ``rst_n`` (3,500 in the twelve-channel build), whatever the fabric does
    * - a core reset during BIST
      - allowed at any time, the SRAMs keep their idle cycle
    * - a core read answered just before a core reset

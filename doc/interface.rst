@@ -327,7 +327,7 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - 8 ``core_clk`` cycles and 3 ``hclk`` cycles
-     - every channel stops, ``st_ready`` and ``sym_stb`` fall at once, counters and BIST results clear. When it ends, the registers cross again and every enabled channel restarts from label 0 with a fill pass. Whatever the fabric does meanwhile, every channel's registers reach the core within 12 ``hclk`` cycles a channel after ``CORE_UP`` rises (192 in the derivative, 144 in the twelve-channel build), and every enabled channel raises its first ``st_ready`` within 3,600 core cycles of the end of ``rst_n`` (3,500 in the twelve-channel build)
+     - every channel stops, ``st_ready`` and ``sym_stb`` fall at once, counters and BIST results clear. When it ends, the registers cross again and every enabled channel restarts from label 0 with a fill pass. Whatever the fabric does meanwhile, every channel's registers reach the core within 12 ``hclk`` cycles a channel after ``CORE_UP`` rises (192 in the derivative, 144 in the twelve-channel build), and every enabled channel raises its first ``st_ready`` within 3,600 core cycles and one of its symbol periods of the end of ``rst_n`` (3,500 in the twelve-channel build)
    * - ``hresetn`` alone
      - 3 ``hclk`` cycles and 8 ``core_clk`` cycles
      - the registers return to their reset values, so every channel is disabled. The core shadows and counters clear at once, and the channels stop. A BIST run stops and ``BIST_RESULT`` clears

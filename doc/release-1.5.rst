@@ -16,7 +16,7 @@ The faults
    * - A position-0 request after a slot that the top answered (a null packet, or the wait after a count) got its ready one or two cycles late when a partition-mate's beat took the forward register, so C was 158 or 157.
      - The top's answer to position 46 is granted in the cycle the next request arrives. A fill beat that cannot use the forward register waits in a bit of its own ahead of the checked beats, which queue in arrival order (``CHANNELS`` - 1 entries a partition). A beat reaches its partition at most 2 cycles later in the twelve-channel build and 3 in the derivative, inside the lead's margin, now 31 cycles.
    * - After a core reset, fabric accesses back to back won the crossing every time, so the register push waited and the channels stayed stopped.
-     - Every configuration write and core read carries one waiting channel's push. Every channel's registers reach the core within 12 ``hclk`` cycles a channel after ``CORE_UP`` rises, and every enabled channel raises its first ready within 3,600 core cycles of the end of ``rst_n`` (3,500 in the twelve-channel build). Wait states are unchanged (12 for a read and 8 for a write at most during the restart).
+     - Every configuration write and core read carries one waiting channel's push. Every channel's registers reach the core within 12 ``hclk`` cycles a channel after ``CORE_UP`` rises, and every enabled channel raises its first ready within 3,600 core cycles and one of its symbol periods of the end of ``rst_n`` (3,500 in the twelve-channel build). Wait states are unchanged (12 for a read and 8 for a write at most during the restart).
    * - A core reset during BIST dropped ``A_BIST_EN`` together with the memory enables, with an SRAM operation in the cycle before.
      - ``A_BIST_EN`` has no reset and falls one edge after the enables.
    * - A core read answered just before a core reset could end OKAY with 0.

@@ -25,7 +25,7 @@ The measured figures are those of release 1.5, from the whole sign-off runs with
 | RS throughput | at most 4 cycles per RS symbol | 3.0002, with partition 0 at the rate bound | 3.0001 |
 | latency constant C | at most 16 symbol periods | 10.00 at the rate bound (160 core cycles) | 10.00 at the rate bound |
 | C of position 0 after a slot that the top answered | 159 core cycles, as any second beat of a pair | 159 (157 and 158 before the mend) | 159 (157 and 158 before) |
-| first ready of every enabled channel after a core reset, accesses back to back | 3,600 and 3,500 core cycles (interface) | 3,365 under 400 reads (10,052 before) | 3,293 (about 10,000 before) |
+| first ready of every enabled channel after a core reset, accesses back to back | 3,600 and 3,500 core cycles and one of the channel's symbol periods (interface) | 3,365 under 400 reads, at 17.4 to 20.8 core cycles a symbol (10,052 before) | 3,293 at the same rates (about 10,000 before) |
 | coverage of lines and branches | at least 90% | partition 100% and 99.3%, top 100% and 99.6% | partition 100% and 99.3%, top 100% and 99.6% |
 | mutants caught by the main bench, all and control | 85% and 70% | partition 28 of 30 and 16 of 20, top 26 of 30 and 15 of 20 | partition 29 of 30 and 17 of 20, top 30 of 30 and 18 of 20 |
 | spare cells | about 1% of the logic cells | 160 a partition and 120 at the top, in groups of ten | none |
