@@ -10,7 +10,7 @@ Both builds are described in the [Alturas-EQAM specification](doc/spec.rst), the
 
 ## Targets and results
 
-The measured figures are those of release 1.5, from the whole sign-off runs with `--record` of all four levels, the project's checks and `make handoff` on the working build, built from an empty build folder from the committed content of commit b2979c0 (run record [Release 1.5](runs/2026-12-28-release-1.5.rst), main figures in `runs/signoff.csv`). Timing is at 105 MHz, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner. Power is taken on the bench's sustained workload at the typical corner.
+The measured figures are those of release 1.5, from the whole sign-off runs with `--record` of all four levels, the project's checks and `make handoff` on the working build, built from an empty build folder from the committed content of commit b2979c0 (run record [Release 1.5](runs/2026-12-28-release-1.5.rst), main figures in `runs/signoff.csv`). Timing is at 105 MHz, setup at the slow corner (1.08 V, 125 C) and hold at the fast corner. Power is taken on the bench's sustained workload at the typical corner. The rows of the restart and of the mutants come from the release-bar runs of commit 757d96c, whose testbench is stronger ([testbench run](runs/2026-12-28-bench-queue.rst)).
 
 | Target | Goal | Derivative | Twelve-channel build |
 | --- | --- | --- | --- |
@@ -25,9 +25,9 @@ The measured figures are those of release 1.5, from the whole sign-off runs with
 | RS throughput | at most 4 cycles per RS symbol | 3.0002, with partition 0 at the rate bound | 3.0001 |
 | latency constant C | at most 16 symbol periods | 10.00 at the rate bound (160 core cycles) | 10.00 at the rate bound |
 | C of position 0 after a slot that the top answered | 159 core cycles, as any second beat of a pair | 159 (157 and 158 before the mend) | 159 (157 and 158 before) |
-| first ready of every enabled channel after a core reset, accesses back to back | 3,600 and 3,500 core cycles and one of the channel's symbol periods (interface) | 3,365 under 400 reads, at 17.4 to 20.8 core cycles a symbol (10,052 before) | 3,293 at the same rates (about 10,000 before) |
+| first ready of every enabled channel after a core reset, accesses back to back | 3,600 and 3,500 core cycles and one of the channel's symbol periods (interface) | 3,365 of 3,621 at 20.8 core cycles a symbol, 3,739 of 4,010 at 410, under 400 reads (10,052 before the mend) | 3,296 of 3,518, 3,670 of 3,910 (about 10,000 before) |
 | coverage of lines and branches | at least 90% | partition 100% and 99.3%, top 100% and 99.6% | partition 100% and 99.3%, top 100% and 99.6% |
-| mutants caught by the main bench, all and control | 85% and 70% | partition 28 of 30 and 16 of 20, top 26 of 30 and 15 of 20 | partition 29 of 30 and 17 of 20, top 30 of 30 and 18 of 20 |
+| mutants caught by the main bench, all and control | 85% and 70% | partition 28 of 30 and 16 of 20, top 28 of 30 and 17 of 20 (26 and 15 with release 1.5's bench) | partition 29 of 30 and 17 of 20, top 30 of 30 and 18 of 20 |
 | spare cells | about 1% of the logic cells | 160 a partition and 120 at the top, in groups of ten | none |
 | logic cells of the block, every copy counted | about 79,000 (plan) | 79,535 | 63,905 |
 | hand-off SDC against sign-off, every level, mode and corner | within 5 ps | 0.0000 ns apart in all 12 pairs | 0.0000 ns apart in all 12 pairs |
@@ -38,9 +38,11 @@ Release 1.5 mends five faults of the shared RTL that every earlier release has (
 
 ## Status
 
-Release 1.5, both builds, commit b2979c0, is **signed off**, with SIGNOFF PASS at all four levels (whole runs with the record), at the release bars of all four levels, and in the hand-off read-back at 5 ps.
+Release 1.5, both builds, commit b2979c0, is **signed off**, with SIGNOFF PASS at all four levels (whole runs with the record), at the release bars of all four levels, and in the hand-off read-back at 5 ps. On a clean checkout of commit 57c16b3 (documents only after b2979c0), with an empty build folder and `HOME`, `make signoff` ended in SIGNOFF PASS at all four levels and rebuilt both builds byte-identical to the release's records ([clean checkout](runs/2026-12-28-clean-signoff-1.5.rst)).
 
-- Open: two mutants of the derivative top's new forward queue survive the main bench, whose top counts sit at the bars (26 of 30 and 15 of 20); the derivative's twelve runs take about twice the 40 s that the sign-off command advises; the derivative top's hold of +0.075 ns; `make signoff` has not been repeated on a clean checkout of the release commit; and the items that release 1.4 left open (trunk buffer insertion, fill and density, the kit's antenna deck, dynamic drop, the ungated timeline accumulators and stream data). See [Release 1.5](doc/release-1.5.rst), Open and known weak.
+Main after release 1.5 has a stronger testbench with the same RTL and layouts (commit 757d96c): `ready_after_null` fills the forward queue in every partition, `restart_under_traffic` holds a slow channel (410 core cycles a symbol) to the interface's bound, and the throughput run checks every partition. The release bars ended in SIGNOFF PASS at all four levels with it, and the derivative top's main bench now catches the queue's two mutants ([testbench run](runs/2026-12-28-bench-queue.rst)).
+
+- Open: the derivative's twelve runs take about twice the 40 s that the sign-off command advises; five mutants survive the derivative top's main bench (frame-end compare, a context read clock gate, an enable and a replace term of the ingress, a RESYNC counter past 32 counts), with no new test; the derivative top's hold of +0.075 ns; `make handoff` was not repeated on the clean checkout; and the items that release 1.4 left open (trunk buffer insertion, fill and density, the kit's antenna deck, dynamic drop, the ungated timeline accumulators and stream data). See [Release 1.5](doc/release-1.5.rst), Open and known weak.
 
 Releases 1.0 (twelve channels, commit 64d3340), 1.1 (b8c9afb), 1.2 (1214253), 1.3 (a9e25c9) and 1.4 (the derivative top after metal-only ECO 1) are **signed off** and are rebuilt from their own commits against `runs/release-1.0.sha256` to `runs/release-1.4.sha256`. ECO 1's patches, connection table, script and make steps stay in `eco/eco1/` with its sign-off configuration `signoff/eqam16_top_eco1.toml`, outside the build and CI: they run at commit 4b2657c (`make eco1-signoff SET=eqam16`, `make release-1.4`). See the release notes [1.0](doc/release-1.0.rst), [1.1](doc/release-1.1.rst), [1.2](doc/release-1.2.rst), [1.3](doc/release-1.3.rst) and [1.4](doc/release-1.4.rst).
 
