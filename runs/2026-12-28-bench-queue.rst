@@ -89,5 +89,5 @@ Not checked or weak
 - The second channel lands one cycle after the first only when both enables reach the core at the same phase of its clock, which the spacing of 13,320 core cycles (6,342 ``hclk`` cycles to within 0.02 ns) gives at the default clock periods. The run checks the distance of the two timelines and fails if the queue was not filled, so another clock ratio makes it fail rather than pass weakly.
 - In the twelve-channel build, per-channel arrays of SystemVerilog queues in the bench gave counts that grew from one partition to the next in the simulator. The bench keeps flat queues instead, and the cause was not traced.
 - In the two cycles in which the mux holds beats, the held channel still goes ahead of other channels' deadlines, as before.
-- The clock-gate bench caught 22, 107 and 113 in the clean-checkout run of release 1.5 (:doc:`2026-12-28-clean-signoff-1.5`) and none of them in release 1.5's own run or in this one, on the same RTL. The cause was not traced, so the counts above are those of the main bench.
+- At the release bars the sign-off command does not count the clock-gate bench, so the counts above are the main bench's alone. In a plain run that bench also catches 22, 107 and 113 (:doc:`2026-12-28-clean-signoff-1.5`).
 - Survivors 5 (frame-end compare of partition 1's first channel, which needs several FEC frames), 11 (a clock gate held open on a context read register, which changes only power), 91 (channel 3's requests ignoring its enable in the one cycle a disable meets an owed answer), 110 (a replace signal that the forward path always overrides) and 113 (a RESYNC counter wrong only from the 33rd resync) have no new test.

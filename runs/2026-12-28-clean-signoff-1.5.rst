@@ -58,5 +58,5 @@ Not checked or different
 ------------------------
 
 - The lock check had nothing to compare in the clone, which stands outside the project's folder ("there is no ../shared/lock, so nothing was compared"). It passed in the release's own runs on the working build.
-- The derivative top's mutation check counted 27 of 30 and 17 of 20 caught, against 26 and 15 in the release's run on the same RTL and benches. Mutants 22, 107 and 113 (the event counters) were caught here by the clock-gate bench (``eqam16_gating_tb``, seed 1) and survived there. The cause was not traced. The main bench alone catches neither 6 nor 99 of the forward queue in either run.
+- The derivative top's mutation check counted 27 of 30 and 17 of 20 caught, against 26 and 15 at the release bars on the same RTL and benches. In a run without ``--release`` the sign-off command also counts the clock-gate bench (``eqam16_gating_tb``), which caught mutants 22, 107 and 113 (the event counters) here. The main bench alone caught 26 and 15, and neither 6 nor 99 of the forward queue.
 - ``make handoff`` and the release bars were not run in this checkout.
