@@ -23,6 +23,11 @@ The project's own checks in the same command passed too, for both builds: equiva
     scan_shift: eqam16_top: 21 of 21 chains shift, 19507 flops measured in 2897 cycles
     equiv: eqam16_top: 6_final.v is equal to the RTL
 
+``make handoff`` then ran in the same checkout (77 s). It wrote the views of both builds, and its SDC read-back passed in all 24 pairs of level, mode and corner at 0.0000 ns apart::
+
+    eqam16_top  func  fast_1p32V_m40C 3.9124    3.9124     0.0674   0.0674    0.0000     pass
+    check_withdrawn: pass, none of 64 files names a withdrawn macro
+
 Since the final DEF and GDS of all four levels are byte-identical to the release's, the sign-off figures are those of release 1.5.
 
 .. list-table::
@@ -59,4 +64,4 @@ Not checked or different
 
 - The lock check had nothing to compare in the clone, which stands outside the project's folder ("there is no ../shared/lock, so nothing was compared"). It passed in the release's own runs on the working build.
 - The derivative top's mutation check counted 27 of 30 and 17 of 20 caught, against 26 and 15 at the release bars on the same RTL and benches. In a run without ``--release`` the sign-off command also counts the clock-gate bench (``eqam16_gating_tb``), which caught mutants 22, 107 and 113 (the event counters) here. The main bench alone caught 26 and 15, and neither 6 nor 99 of the forward queue.
-- ``make handoff`` and the release bars were not run in this checkout.
+- The release bars were not run in this checkout.

@@ -271,7 +271,7 @@ One row for each run that decided something. Slack is the worst over the corners
      - 317,535 / 369,689, 402,135 / 434,707
    * - :doc:`2026-12-28-clean-signoff-1.5`
      - eqam part / top, eqam16 part / top
-     - ``make signoff`` on a clean checkout of 57c16b3 with an empty build folder and ``HOME``: SIGNOFF PASS at all four levels, both builds byte-identical to release 1.5's records (8,083 s)
+     - ``make signoff`` on a clean checkout of 57c16b3 with an empty build folder and ``HOME``: SIGNOFF PASS at all four levels, both builds byte-identical to release 1.5's records (8,083 s), and ``make handoff`` with 24 pairs at 0.0000 ns
      - +1.043 / +2.355, +1.045 / +1.624
      - 0
      - +0.084 / +0.091, +0.082 / +0.075
