@@ -287,3 +287,12 @@ One row for each run that decided something. Slack is the worst over the corners
      - n/a
      - n/a
      - n/a
+   * - :doc:`2026-12-28-antenna`
+     - eqam and eqam16 tops
+     - the kit's antenna deck and a stricter variant by hand on release 1.5's top GDS: no marker in either
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

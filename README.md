@@ -42,7 +42,7 @@ Release 1.5, both builds, commit b2979c0, is **signed off**, with SIGNOFF PASS a
 
 Main after release 1.5 has a stronger testbench with the same RTL and layouts (commit 757d96c): `ready_after_null` fills the forward queue in every partition, `restart_under_traffic` holds a slow channel (410 core cycles a symbol) to the interface's bound, and the throughput run checks every partition. The release bars ended in SIGNOFF PASS at all four levels with it, and the derivative top's main bench now catches the queue's two mutants ([testbench run](runs/2026-12-28-bench-queue.rst)).
 
-- Open: the derivative's twelve runs take about twice the 40 s that the sign-off command advises; five mutants survive the derivative top's main bench (frame-end compare, a context read clock gate, an enable and a replace term of the ingress, a RESYNC counter past 32 counts), with no new test; the derivative top's hold of +0.075 ns; and the items that release 1.4 left open (trunk buffer insertion, fill and density, the kit's antenna deck, dynamic drop, the ungated timeline accumulators and stream data). See [Release 1.5](doc/release-1.5.rst), Open and known weak.
+- Open: the derivative's twelve runs take about twice the 40 s that the sign-off command advises; five mutants survive the derivative top's main bench (frame-end compare, a context read clock gate, an enable and a replace term of the ingress, a RESYNC counter past 32 counts), with no new test; the derivative top's hold of +0.075 ns; and the items that release 1.4 left open (trunk buffer insertion, fill and density, the kit's antenna deck outside `make signoff` (run by hand on both tops with no marker, [antenna decks](runs/2026-12-28-antenna.rst)), dynamic drop, the ungated timeline accumulators and stream data). See [Release 1.5](doc/release-1.5.rst), Open and known weak.
 
 Releases 1.0 (twelve channels, commit 64d3340), 1.1 (b8c9afb), 1.2 (1214253), 1.3 (a9e25c9) and 1.4 (the derivative top after metal-only ECO 1) are **signed off** and are rebuilt from their own commits against `runs/release-1.0.sha256` to `runs/release-1.4.sha256`. ECO 1's patches, connection table, script and make steps stay in `eco/eco1/` with its sign-off configuration `signoff/eqam16_top_eco1.toml`, outside the build and CI: they run at commit 4b2657c (`make eco1-signoff SET=eqam16`, `make release-1.4`). See the release notes [1.0](doc/release-1.0.rst), [1.1](doc/release-1.1.rst), [1.2](doc/release-1.2.rst), [1.3](doc/release-1.3.rst) and [1.4](doc/release-1.4.rst).
 
