@@ -60,7 +60,7 @@ Sign-off
     SIGNOFF PASS eqam_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS eqam_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-The record check found the bench's figures unchanged (C 9.214 symbol periods, RS throughput 3.0002 and 3.0001 cycles a symbol). The function-input records of both builds were written again from these runs.
+The record check found the bench's figures unchanged (C 9.214 symbol periods, RS throughput 3.0002 and 3.0001 cycles a symbol). The function-input records of both builds were written again from these runs, so CI leaves the bench, coverage and mutants groups out again: it passed on a clean clone of commit df6b045 with an empty ``HOME`` in 188 s (33 steps passed, 6 skipped on the records).
 
 .. list-table::
    :header-rows: 1
