@@ -62,6 +62,6 @@ Since the final DEF and GDS of all four levels are byte-identical to the release
 Not checked or different
 ------------------------
 
-- The lock check had nothing to compare in the clone, which stands outside the project's folder ("there is no ../shared/lock, so nothing was compared"). It passed in the release's own runs on the working build.
+- The lock check had no locked copy to compare with in the clone, which stands outside the project's folder, so the sign-off command reported it as not applicable. It passed in the release's own runs on the working build.
 - The derivative top's mutation check counted 27 of 30 and 17 of 20 caught, against 26 and 15 at the release bars on the same RTL and benches. In a run without ``--release`` the sign-off command also counts the clock-gate bench (``eqam16_gating_tb``), which caught mutants 22, 107 and 113 (the event counters) here. The main bench alone caught 26 and 15, and neither 6 nor 99 of the forward queue.
 - The release bars were not run in this checkout.
