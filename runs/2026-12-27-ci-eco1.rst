@@ -46,7 +46,7 @@ The function record was written by ``make release-function-record SET=eqam16`` o
 Results
 -------
 
-CI ran twice on clean clones with an empty home and ``CI=true``, with ``shared/`` beside the clone for the lock check, first on 1f2acfb and then on 2b7719b, which adds only this record and the README. Both passed. The second run ended::
+CI ran twice on clean clones with an empty home and ``CI=true``, with the locked files beside the clone for the lock check, first on 1f2acfb and then on 2b7719b, which adds only this record and the README. Both passed. The second run ended::
 
     step eqam16_eco1_signoff_bench: pass (933 s)
     step eqam16_eco1_signoff_mutants: pass (1140 s)
